@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// mpv_clock_gate.sv  Integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module mpv_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The kit cell is instantiated directly, because gate-level simulation must
+  // see the real latch rather than an RTL copy of it.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
