@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# mpv.toml  Sign-off configuration of the verifier slice
+# ----------------------------------------------------------------------------
+
+include = "signoff/mpv.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/mpv/1_synth.v"
+odb   = "build/mpv/final.odb"
+gds   = "build/mpv/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's models OR a write into the old word, so the project's own serve
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mpv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mpv_shift.sdc"]
