@@ -88,12 +88,13 @@ depth           [5:0]      Tree depth, 1 to 32
 root_slot       [13:8]     Root table entry that the top digest must equal
 batch_id        [31:16]    Returned in the result word
 leaf_count      [40:32]    Number of leaves, 1 to 256
-load_count      [54:48]    Number of root loads that follow, 0 to 64
+load_count      [54:48]    Number of root loads that follow, 0 to 127
 load_base       [61:56]    Root table entry of the first root load
 ==============  =========  ===========================================
 
 Beats 1 to load_count each carry one 256-bit root, written to root table
-entry (load_base + k) mod 64 for the k-th load (k from 0). The packet ends
+entry (load_base + k) mod 64 for the k-th load (k from 0), so with more than
+64 loads a later root overwrites an earlier one. The packet ends
 with in_tlast on beat load_count. Each root is written as its beat arrives,
 whatever the batch's other checks find, so a later batch can use it. Beats
 after beat load_count of an overlong packet are discarded and not written.
@@ -130,7 +131,9 @@ configuration is consumed and discarded, and gives no result word.
 
 The ingress accepts the next configuration packet only when the previous
 batch's three packets are all consumed, its result word has been written into
-the result register and no hash of it is still in the permutation ring.
+the result register and no hash of it is still in the permutation ring. A
+packet that arrives earlier waits in the skid buffer, and in_tready falls once
+the buffer is full.
 
 4. Verification
 ===============
@@ -231,8 +234,8 @@ Root table          Root load, root read                   Never meet, because a
 A level's child read of node-queue entry k waits until the digest of entry k
 has been written, so a level can start while the last hashes of the level
 below are still in the ring. A top-level hash is issued only when the result
-register is empty or will be empty, so the ring, which cannot stall, always
-has a place for the word.
+register is empty and not reserved by another hash, so the ring, which cannot
+stall, always has a place for the word.
 
 6. Resets
 =========
