@@ -9,6 +9,7 @@ include flow/config.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: stack check-stack synth synth-units clean-stack clean-synth FORCE
+.PHONY: check-model check-cases check-unit function early ci
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -77,3 +78,49 @@ clean-synth:
 # ----------------------------------------------------------------------------
 
 -include flow/pnr.mk
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+-include flow/checks.mk
+
+# ----------------------------------------------------------------------------
+# Model, bench and sign-off function checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/mpv.toml
+
+check-model:
+	python3 model/test_model.py
+
+# The committed cases must equal what the generator writes now
+check-cases:
+	@rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
+	python3 model/gen_cases.py --out $(BUILD_DIR)/cases
+	diff -r -q tests/cases $(BUILD_DIR)/cases
+
+check-unit:
+	$(MAKE) -C tests/unit/keccak
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
+
+# Constraints and taps on the placed database
+early: $(BUILD_DIR)/3_4_dpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_4_dpl.odb
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_STEPS = check-stack check-model check-cases check-unit function place check-floorplan early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

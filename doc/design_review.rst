@@ -1,0 +1,210 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+==============================================
+Ribwort-MPV verifier slice: design review
+==============================================
+
+1. Findings
+===========
+
+The faults found in the plan are listed below, each with its failing case, its
+severity, the fix now in the specification and the testbench run or script
+that covers it. Rows R16 to R20 were found on a second reading of the plan.
+Section numbers refer to the design specification unless the interface
+specification is named.
+A run name is a run of the testbench ``mpv_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A level reads a node-queue entry before its digest has left the ring.
+       With leaves 4, 5 and 9 at depth 4, the level-1 job of node 2 reads
+       entry 0 of node queue 1 about 21 cycles before the job of leaves 4 and
+       5 writes it, so the root never matches. Leaves 0 and 2 at depth 2 fail
+       the same way.
+     - Serious
+     - A written-entry count per node queue. Select reads entry k only when
+       the count is above k (section 2.5).
+     - directed (both cases, and one to five leaves at depths up to 8),
+       random
+   * - R2
+     - The job tag held only the destination entry. At a level boundary up
+       to four digests of level L still in the ring go to the wrong queue or
+       to the compare once the merge has moved on to level L + 1.
+     - Serious
+     - The tag holds the destination entry, the destination queue and a
+       last-level bit, and the exit routes by the tag alone (section 2.4).
+     - directed, random
+   * - R3
+     - The stage clock gates also held the valid bits. One job in an idle
+       ring is copied into every stage and gives four result words, and a
+       valid bit set at power-up survives a synchronous reset and gives a
+       word that no batch asked for.
+     - Serious
+     - Valid bits, pass counts and tags are on the free-running clock. Only
+       the 1,600 state bits are gated, and every gated bank follows the same
+       rule (section 12.1).
+     - directed (single-node batches, and the bench fails on any word with
+       no batch outstanding), signoff gatesim from random starts. Four-state
+       reset simulation not yet covered.
+   * - R4
+     - in_tready and res_tvalid fell only at the first edge after the reset
+       was asserted, so a beat could be taken and lost, or a word handed
+       over, at that edge.
+     - Serious
+     - Both are ANDed with the synchronized reset, and the edges at which
+       transfers stop and resume are specified (interface specification,
+       section 6.1). Superseded in part by R18.
+     - core_reset, both_resets
+   * - R5
+     - The ring cannot stall. With res_tready held low, the next batch's
+       word overwrote a pending word or was never reported.
+     - Serious
+     - A top-level job enters the ring only with the result register
+       reserved, and reads its root at that moment (section 3).
+     - stall (res_tready low for up to 900 cycles across back-to-back
+       batches, every word once and in order)
+   * - R6
+     - Malformed batches hung the slice or shifted every later batch. Cases
+       are too few or too many siblings, duplicate, unsorted or out-of-range
+       indices, and depth 0.
+     - Serious
+     - Sibling count header, depth, count, order and range checks, exactly
+       one fail word with a status code per bad batch, and a drain and flush
+       of the batch (section 3).
+     - faults (every status code, each followed by a batch that must pass),
+       mixed
+   * - R7
+     - The next batch's configuration packet overwrote depth, ID and root
+       slot while the current batch was still hashing.
+     - Serious
+     - Batches are serial at the configuration packet, and their parameters
+       are latched per batch (section 2.2). Tightened by R16.
+     - directed (short batches of another depth, slot and ID straight behind
+       long ones), workload
+   * - R8
+     - The kit's SRAM models OR each write into the old word and return X
+       after an idle clock, and fakeram7_64x256 has no model. An index queue
+       entry reused across levels reads 5 after 4 and then 1 are written.
+     - Serious
+     - Plain project models of all three macro types. Every reader captures
+       rd_out exactly one cycle after its read (section 6).
+     - directed (256 leaves at depth 10, then short batches), random,
+       workload
+   * - R9
+     - The throughput figure left out the ring's idle time during leaf loads,
+       so a stream at 1.05 would have reported about 1.02.
+     - Minor
+     - cycles_per_node counts from the first beat of the workload to its last
+       result word (section 2.7).
+     - workload (FIGURE lines), signoff goal node_interval_ratio
+   * - R10
+     - The IR feed points were spread over the block, which a die with
+       nothing above M7 cannot provide. Fed only at the strap ends, the
+       plan's grid dropped about 17%.
+     - Serious
+     - The feeds are the M7 strap ends on the north and south edges, and M7
+       is sized for IR within the 25% share (section 11). The rotated macros
+       of the first fix are replaced by R19.
+     - flow/grid_ir.tcl, signoff ir with the same feed points
+   * - R11
+     - Horizontal capacity through the ring. Via pads under every M7 strap
+       block about 40% of M6 and a third of M4, and a 2 x 2 ring sends 3,200
+       wires and the bus east to west through its midline.
+     - Serious
+     - Pads are counted in the strap share, the ring's hops run on the
+       vertical layers and the M6 straps stay sparse (sections 10.2 and
+       11.1).
+     - flow/groute.tcl (congestion and overflow at the first global route),
+       scripts/strap_share.tcl
+   * - R12
+     - Each SRAM clock pin loads 25 fF. Joined plainly to the register tree
+       it breaks the 60 ps clock slew limit at all nine macros.
+     - Serious
+     - A strong buffer beside each SRAM clock pin, balanced into the tree
+       (section 12.1).
+     - signoff clocks and electrical. Own measurement of the slew at every
+       clock tree pin not yet covered.
+   * - R13
+     - A registered res_tready sends each result word twice when the
+       consumer holds ready high.
+     - Serious
+     - res_tready acts directly on the result register (section 3).
+     - directed, workload (res_tready held high with back-to-back words)
+   * - R14
+     - The strap share left out spacing and via pads (8.6%, not 7%), and the
+       hold buffers on the 1,176 macro inputs (up to about 5,900 cells) were
+       not counted.
+     - Minor
+     - The share counts width, spacing and pads. The size parameter is chosen
+       on the synthesized count, and hold buffers go in the pin channels
+       (sections 6 and 11.1).
+     - scripts/strap_share.tcl. Placed count beside the
+       synthesized count not yet covered.
+   * - R15
+     - Stage 0's clock gate enable counted a just-finished slot as valid.
+     - Minor
+     - Removed with R3, because the gates now follow the free-running valid
+       bits.
+     - As R3
+   * - R16
+     - The next batch's configuration could overwrite the latched batch ID
+       while the previous batch's top hash was still in the ring, and a fail
+       word could take the result register ahead of that hash's word.
+     - Serious
+     - The next configuration packet is accepted only when the current word
+       is in the result register and the ring is empty. A fail word waits for
+       a free result register like any other word (section 3, interface
+       specification, section 3.5).
+     - stall, mixed (fault batches straight behind valid ones while results
+       stall), directed, workload
+   * - R17
+     - A sibling packet whose length differs from its header hangs the slice
+       when it is short, and when it is long its tail is read as part of the
+       next batch.
+     - Serious
+     - in_tlast is checked against the header count (BAD_LENGTH), and the
+       top-level hash waits for the packet's end. A count above the need
+       fails BAD_SIBLING_COUNT at once at the last level, so a long packet
+       cannot fill the sibling FIFO and deadlock (section 2.3).
+     - faults (short, long, count 0 running long, too many and too few
+       siblings), mixed. A count more than 256 above the need not yet
+       covered.
+   * - R18
+     - An asynchronously asserted reset reaches hundreds of synchronous
+       clears and the ready and valid outputs in the middle of a cycle, and
+       can leave the control state partly cleared.
+     - Serious
+     - Assertion and release both pass two synchronizer flops. The port
+       behaviour is specified in clock edges, with a minimum of four edges
+       (section 4, interface specification, section 6).
+     - core_reset (minimum reset at every cycle of a batch, random resets
+       in traffic), noc_reset, both_resets. Four-state reset simulation not
+       yet covered.
+   * - R19
+     - Rotated macros cannot be built. A 90-degree rotation puts the bit
+       cells' fins and gates at right angles to those of the standard cells.
+     - Serious
+     - Macros only in R0, R180, MX or MY. Tall macros stand upright against
+       the feed edges, M7 is sized by column current, and IR is shown below
+       3% before the outline is frozen (sections 10.2 and 11.4).
+     - scripts/check_floorplan.tcl (orientation), flow/grid_ir.tcl (IR)
+   * - R20
+     - The index queues draw four times an SRAM's power density
+       (11.4 W/mm2). Under the normal strap share an index queue column
+       drops about 34 mV against a limit of 21 mV.
+     - Serious
+     - Each index queue stands against a feed edge, clear of other macros,
+       with twice the M7 density over its column and local M6 straps, within
+       the 25% share (sections 10.2 and 11.4).
+     - flow/grid_ir.tcl, scripts/check_floorplan.tcl (placement),
+       scripts/strap_share.tcl
