@@ -31,6 +31,17 @@ ACT_RANDOM_BOTH_RESETS = 5
 ACT_IDLE_BOTH_RESETS   = 6
 ACT_STOP_RESETS        = 7
 ACT_WAIT_IDLE          = 8
+ACT_HOLD_READY         = 9
+ACT_PHASE_RESET        = 10
+
+# ACT_PHASE_RESET takes the edge of the reset, counted from the edge of the
+# group's first beat plus PHASE_BIAS, or PHASE_REFERENCE for no reset
+PHASE_BIAS      = 4
+PHASE_REFERENCE = 0x7FFF
+PHASE_HOLD      = 0x8000
+PHASE_EDGES     = 180
+
+HOLD_CYCLES     = 400
 
 
 # ----------------------------------------------------------------------------
@@ -135,6 +146,29 @@ class Case:
         outcome = self.add(packets, expect, action, argument, note or "depth %d, %d leaves" % (depth, len(indices)))
         assert outcome.nodes == batch.nodes
         return batch
+
+    def faulty(self, batch, depth=None, leaf_count=None, indices=None, siblings=None, roots=None,
+               load_base=0, load_count=None, config_last=None, leaf_last=None, sibling_last=None,
+               extra_leaf_beats=0, extra_sibling_beats=0, extra_config_beats=0, slot=None):
+        """Packets of a batch with fields, lengths or siblings changed."""
+        rng = self.random
+        depth = batch.depth if depth is None else depth
+        indices = batch.indices if indices is None else indices
+        leaf_count = len(indices) if leaf_count is None else leaf_count
+        siblings = batch.siblings if siblings is None else siblings
+        roots = [] if roots is None else roots
+        slot = rng.randrange(m.ROOT_SLOTS) if slot is None else slot
+        config_words = m.config_words(depth, slot, self.batch_id(), leaf_count, roots, load_base,
+                                      load_count, junk=self.junk())
+        config_words += [rng.getrandbits(256) for _ in range(extra_config_beats)]
+        leaf_words = m.leaf_words(indices, batch.leaves[:len(indices)] + [rng.randbytes(32)
+                                  for _ in range(len(indices) - len(batch.leaves))], self.lane_junk())
+        leaf_words += [rng.getrandbits(256) for _ in range(extra_leaf_beats)]
+        sibling_words = m.sibling_words(len(siblings), siblings, self.junk())
+        sibling_words += [rng.getrandbits(256) for _ in range(extra_sibling_beats)]
+        return [m.make_packet(config_words, m.PKT_CONFIG, config_last),
+                m.make_packet(leaf_words, m.PKT_LEAVES, leaf_last),
+                m.make_packet(sibling_words, m.PKT_SIBLINGS, sibling_last)]
 
     def write(self, folder):
         beats = []
@@ -293,7 +327,77 @@ def directed():
     case.valid(3, [5], root_slot=21, note="short batch behind a long one")
     case.valid(16, spaced(rng, 40, 16, 8), root_slot=22, note="40 spaced leaves at depth 16")
     case.valid(2, [0, 3], root_slot=23, note="short batch behind a deep one")
+
+    # Failing batches straight behind a top hash in the ring
+    back_to_back(case)
+
+    # Sibling packets of the wrong length or count
+    sibling_lengths(case)
     return case
+
+
+def failing_second(case, kind):
+    """A batch with one fault, and the statuses it allows."""
+    rng = case.random
+    lone = case.tree(1, [0])
+    if kind == "depth 0":
+        return case.faulty(lone, depth=0, indices=[0], siblings=[]), [m.BAD_DEPTH]
+    if kind == "leaf count 0":
+        packets = case.faulty(lone, leaf_count=0, indices=[], siblings=[])
+        packets[1] = m.make_packet([rng.getrandbits(256)], m.PKT_LEAVES)
+        return packets, [m.BAD_LEAF_COUNT, m.BAD_LENGTH]
+    good = case.faulty(case.tree(3, [1, 4]))
+    if kind == "siblings second":
+        return [good[0], [m.Beat(b.data, m.PKT_SIBLINGS, b.tlast) for b in good[2]], good[2]], [m.BAD_TYPE]
+    reserved = m.make_packet([rng.getrandbits(256) for _ in range(2)], m.PKT_RESERVED)
+    return [good[0], good[1], reserved], [m.BAD_TYPE]
+
+
+def back_to_back(case):
+    """A failing batch whose configuration packet follows a batch still
+    hashing its top node, with the result stream open or held."""
+    rng = case.random
+    firsts = [(1, [1]), (4, [4, 5, 9]), (6, sparse(rng, 5, 6))]
+    for held in (False, True):
+        for depth, indices in firsts:
+            for kind in ("depth 0", "leaf count 0", "siblings second", "reserved third"):
+                note = "%s behind depth %d%s" % (kind, depth, ", words held" if held else "")
+                case.valid(depth, indices, action=ACT_HOLD_READY if held else ACT_NONE,
+                           argument=HOLD_CYCLES if held else 0, note="first of " + note)
+                packets, expect = failing_second(case, kind)
+                case.add(packets, expect, note=note)
+                case.valid(2, [0, 3], note="after " + note)
+
+
+def sibling_lengths(case):
+    """Sibling packets that end early or late, or hold a count the hashing
+    does not need, each followed at once by a batch that passes."""
+    rng = case.random
+
+    def follow(note):
+        depth, indices = random_shape(rng, 12)
+        case.valid(depth, indices, note="after " + note)
+
+    for batch in (case.tree(5, sparse(rng, 3, 5)), case.tree(9, spaced(rng, 64, 9, 3)),
+                  case.tree(12, spaced(rng, 64, 12, 6))):
+        need = len(batch.siblings)
+        surplus = [rng.randbytes(32) for _ in range(300)]
+        variants = [
+            (dict(sibling_last=need - 1), [m.BAD_LENGTH], "in_tlast on sibling C - 1"),
+            (dict(extra_sibling_beats=1), [m.BAD_LENGTH], "sibling C + 1 arrives"),
+            (dict(extra_sibling_beats=300), [m.BAD_LENGTH], "300 siblings after sibling C"),
+            (dict(siblings=batch.siblings[:-1]), [m.BAD_SIBLING_COUNT], "hashing needs C + 1"),
+            (dict(siblings=batch.siblings + surplus[:1]), [m.BAD_SIBLING_COUNT], "hashing needs C - 1"),
+            (dict(siblings=batch.siblings + surplus), [m.BAD_SIBLING_COUNT], "hashing needs C - 300"),
+        ]
+        for change, expect, what in variants:
+            note = "%s, %d siblings needed" % (what, need)
+            case.add(case.faulty(batch, **change), expect, note=note)
+            follow(note)
+
+    dense = case.tree(3, list(range(8)))
+    case.add(case.faulty(dense, extra_sibling_beats=300), [m.BAD_LENGTH], note="300 siblings after a count of 0")
+    follow("300 siblings after a count of 0")
 
 
 # ----------------------------------------------------------------------------
@@ -323,26 +427,7 @@ def faults():
         need, _, _ = m.sibling_need(depth, indices)
         return [rng.randbytes(32) for _ in range(need)]
 
-    def packets(batch, depth=None, leaf_count=None, indices=None, siblings=None, roots=None,
-                load_base=0, load_count=None, config_last=None, leaf_last=None, sibling_last=None,
-                extra_leaf_beats=0, extra_sibling_beats=0, extra_config_beats=0, slot=None):
-        depth = batch.depth if depth is None else depth
-        indices = batch.indices if indices is None else indices
-        leaf_count = len(indices) if leaf_count is None else leaf_count
-        siblings = batch.siblings if siblings is None else siblings
-        roots = [] if roots is None else roots
-        slot = rng.randrange(m.ROOT_SLOTS) if slot is None else slot
-        config_words = m.config_words(depth, slot, case.batch_id(), leaf_count, roots, load_base,
-                                      load_count, junk=case.junk())
-        config_words += [rng.getrandbits(256) for _ in range(extra_config_beats)]
-        leaf_words = m.leaf_words(indices, batch.leaves[:len(indices)] + [rng.randbytes(32)
-                                  for _ in range(len(indices) - len(batch.leaves))], case.lane_junk())
-        leaf_words += [rng.getrandbits(256) for _ in range(extra_leaf_beats)]
-        sibling_words = m.sibling_words(len(siblings), siblings, case.junk())
-        sibling_words += [rng.getrandbits(256) for _ in range(extra_sibling_beats)]
-        return [m.make_packet(config_words, m.PKT_CONFIG, config_last),
-                m.make_packet(leaf_words, m.PKT_LEAVES, leaf_last),
-                m.make_packet(sibling_words, m.PKT_SIBLINGS, sibling_last)]
+    packets = case.faulty
 
     # Roots for the batches that follow the configuration length faults
     after_short = case.tree(3, [2, 5])
@@ -687,6 +772,16 @@ def core_reset():
         if rng.random() < 0.1:
             case.stray(m.make_packet([rng.getrandbits(256)], m.PKT_SIBLINGS), note="stray packet")
     case.valid(3, [0, 7], action=ACT_STOP_RESETS, note="after the random resets")
+
+    # Reset first sampled at every edge of two batches sent back to back, with
+    # the words taken at once or held, each compared with a run with no reset
+    for hold in (0, PHASE_HOLD):
+        for edge in [None] + list(range(-1, PHASE_EDGES)) + [None]:
+            code = PHASE_REFERENCE if edge is None else edge + PHASE_BIAS
+            note = "no reset" if edge is None else "reset at edge %d" % edge
+            case.valid(4, [4, 5, 9], action=ACT_PHASE_RESET, argument=hold | code, note="phase group, " + note)
+            case.valid(1, [1], note="second of a phase group")
+            case.valid(2, [0, 2], action=ACT_WAIT_IDLE, note="after a phase group")
     return case
 
 

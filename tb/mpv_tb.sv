@@ -11,8 +11,8 @@ module mpv_tb;
   // Sizes and codes
   // --------------------------------------------------------------------------
 
-  localparam int  MAX_BEATS      = 8192;
-  localparam int  MAX_WORDS      = 512;
+  localparam int  MAX_BEATS      = 32768;
+  localparam int  MAX_WORDS      = 4096;
   localparam real NOC_PERIOD_NS  = 0.8333;
   localparam int  MAX_CYCLES     = 200000;
   localparam int  PROGRESS_LIMIT = 40000;
@@ -35,6 +35,15 @@ module mpv_tb;
   localparam int  ACT_IDLE_BOTH_RESETS   = 6;
   localparam int  ACT_STOP_RESETS        = 7;
   localparam int  ACT_WAIT_IDLE          = 8;
+  localparam int  ACT_HOLD_READY         = 9;
+  localparam int  ACT_PHASE_RESET        = 10;
+
+  // Reset phase sweep
+  localparam int  PHASE_TRACE     = 1024;
+  localparam int  PHASE_BIAS      = 4;
+  localparam int  PHASE_REFERENCE = 'h7FFF;
+  localparam int  PHASE_HOLD      = 16;
+  localparam int  PHASE_BATCHES   = 2;
 
   // res_tready patterns
   localparam int  READY_ALWAYS   = 0;
@@ -162,6 +171,21 @@ module mpv_tb;
   bit              random_both_resets  = 1'b0;
   bit              core_pulse_busy     = 1'b0;
   bit              noc_pulse_busy      = 1'b0;
+
+  // Reset phase sweep, per hold mode
+  bit              phase_active        = 1'b0;
+  bit              phase_mode          = 1'b0;
+  bit              phase_recording     = 1'b0;
+  bit              phase_reset_seen    = 1'b0;
+  int              phase_edge          = 0;
+  int              phase_first         = 0;
+  int              phase_batches       = 0;
+  bit              phase_ready [2][PHASE_TRACE];
+  bit              phase_valid [2][PHASE_TRACE];
+  int              phase_end [2]       = '{-1, -1};
+  int              phase_release       = PHASE_TRACE;
+  bit              phase_covered [2]   = '{1'b0, 1'b0};
+  int              phase_sweeps        = 0;
 
   // --------------------------------------------------------------------------
   // Messages and end of run
@@ -299,6 +323,8 @@ module mpv_tb;
         ready_span += (ready_span > 0) ? -1 : 1;
       end
     endcase
+    if (phase_active)
+      ready = !phase_mode || (cycle + 1 - phase_first >= phase_release);
     if (draining || (releasing && since_release == 0))
       ready = 1'b1;
     if (ready_block || !powered)
@@ -333,7 +359,7 @@ module mpv_tb;
       end
     end
 
-    if (gap_left > 0) begin
+    if (gap_left > 0 && !phase_active) begin
       gap_left--;
       in_tvalid <= 1'b0;
       return;
@@ -343,7 +369,7 @@ module mpv_tb;
     in_tlast  <= beats[beat_index][CTRL_LAST];
     in_tvalid <= 1'b1;
     offering   = 1'b1;
-    if ($urandom_range(99) < gap_percent)
+    if (!phase_active && $urandom_range(99) < gap_percent)
       gap_left = $urandom_range(8, 1);
   endtask
 
@@ -392,6 +418,41 @@ module mpv_tb;
       end
     end
 
+    // Up to edge E + 1 both streams must match the group with no reset
+    if (phase_active) begin
+      int rel;
+      rel = cycle - phase_first;
+      if (low_run == 1) begin
+        phase_reset_seen = 1'b1;
+        if (rel != phase_edge)
+          fail($sformatf("phase reset first sampled at edge %0d of the group, meant %0d", rel, phase_edge));
+      end
+      if (rel >= PHASE_TRACE) begin
+        fail("phase group longer than its trace");
+        phase_active = 1'b0;
+      end else if (phase_recording && rel >= 0) begin
+        phase_ready[phase_mode][rel] = in_tready;
+        phase_valid[phase_mode][rel] = res_tvalid;
+        if (phase_mode && res_tvalid && phase_release == PHASE_TRACE)
+          phase_release = rel + PHASE_HOLD;
+      end else if (rel >= 0 && rel <= phase_edge + 1 && rel <= phase_end[phase_mode]
+                   && (in_tready !== phase_ready[phase_mode][rel] || res_tvalid !== phase_valid[phase_mode][rel])) begin
+        fail($sformatf("reset at edge %0d of the group: edge E%s%0d has in_tready %b res_tvalid %b, %b %b with no reset",
+                       phase_edge, (rel < phase_edge) ? "-" : "+", (rel < phase_edge) ? phase_edge - rel : rel - phase_edge,
+                       in_tready, res_tvalid, phase_ready[phase_mode][rel],
+                       phase_valid[phase_mode][rel]));
+      end
+      if (low_run >= 3) begin
+        phase_active = 1'b0;
+      end else if (owed() == 0 && started_batches >= phase_batches + PHASE_BATCHES) begin
+        if (phase_recording)
+          phase_end[phase_mode] = rel;
+        else if (phase_edge < rel && !phase_reset_seen)
+          fail($sformatf("reset at edge %0d of the group never came", phase_edge));
+        phase_active = 1'b0;
+      end
+    end
+
     // Result stream
     if (result_pending && !quiet && (res_tvalid !== 1'b1 || res_tdata !== pending_word))
       fail($sformatf("result word %016h withdrawn or changed before its transfer (now %b %016h)",
@@ -400,7 +461,7 @@ module mpv_tb;
     if (res_fire && !quiet) begin
       check_word(res_tdata);
       last_progress = cycle;
-    end else if (res_tvalid && !quiet && low_run == 0) begin
+    end else if (res_tvalid && !quiet && low_run <= 1) begin
       result_pending = 1'b1;
       pending_word   = res_tdata;
     end
@@ -635,6 +696,46 @@ module mpv_tb;
 
         ACT_WAIT_IDLE: wait (!core_pulse_busy && !noc_pulse_busy);
 
+        ACT_HOLD_READY: begin
+          ready_block = 1'b1;
+          sync_ack    = sync_request;
+          repeat (sync_argument) @(posedge clk_core);
+          ready_block = 1'b0;
+        end
+
+        // The group's first beat is sampled at edge F, two edges on, and the
+        // reset is first sampled at edge F + phase_edge. A reference group and
+        // any edge past its last transfer run with no reset.
+        ACT_PHASE_RESET: begin
+          @(posedge clk_core);
+          #0.01;
+          phase_mode       = sync_argument[15];
+          phase_recording  = (sync_argument[14:0] == PHASE_REFERENCE) && (phase_end[phase_mode] < 0);
+          phase_edge       = int'(sync_argument[14:0]) - PHASE_BIAS;
+          phase_first      = cycle + 2;
+          phase_batches    = started_batches;
+          phase_reset_seen = 1'b0;
+          if (!phase_recording && phase_end[phase_mode] < 0)
+            fail("phase reset before its reference group");
+          if (sync_argument[14:0] == PHASE_REFERENCE || phase_edge > phase_end[phase_mode] + 1) begin
+            if (sync_argument[14:0] != PHASE_REFERENCE)
+              phase_covered[phase_mode] = 1'b1;
+            phase_edge = PHASE_TRACE;
+          end
+          phase_active = 1'b1;
+          sync_ack     = sync_request;
+          // Asserted at 5, 35, 65 or 95 % of the cycle before edge E
+          if (phase_edge < PHASE_TRACE) begin
+            phase_sweeps++;
+            while (cycle < phase_first + phase_edge - 1) begin
+              @(posedge clk_core);
+              #0.01;
+            end
+            #(core_period * (5 + 30 * ((phase_edge + 1) % 4)) / 100.0 - 0.01);
+            core_pulse(4 + (phase_edge & 1), 1'b1);
+          end
+        end
+
         ACT_STOP_RESETS: begin
           random_core_resets = 1'b0;
           random_noc_resets  = 1'b0;
@@ -695,6 +796,12 @@ module mpv_tb;
       fail($sformatf("%0d words checked and %0d lost of %0d expected", words_checked, words_lost, word_count));
     if (words_lost != 0 && core_resets <= 1)
       fail($sformatf("%0d words lost with no core reset", words_lost));
+    for (int mode = 0; mode < 2; mode++)
+      if (phase_end[mode] >= 0 && !phase_covered[mode])
+        fail($sformatf("phase resets of mode %0d stop before edge %0d", mode, phase_end[mode] + 2));
+    if (phase_sweeps > 0)
+      $display("test %s: %0d phase resets, groups of %0d and %0d edges", test, phase_sweeps, phase_end[0] + 1,
+               phase_end[1] + 1);
     finish_run();
   end
 
