@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Reset, latency and scan shift checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-reset check-reset-netlist check-latency check-scan
+
+CHECK_DIR     = build/checks
+KIT_VERILOG   = $(PLATFORM_DIR)/verilog/stdcell
+KIT_SEQ_MODEL = $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_SEQ_LIB   = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_MODELS  = $(foreach macro,$(MACROS),models/$(macro).v)
+CELL_MODELS   = $(foreach vt,R L SL,$(CHECK_DIR)/cells/asap7_$(vt).v)
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit has Verilog for RVT cells only. LVT and SLVT cells have the same
+# functions, so each gets a run-time copy with the cell names changed.
+$(CHECK_DIR)/cells/asap7_%.v: $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/empty.v
+	@mkdir -p $(@D)
+	cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
+	grep -q 'module SDFHx1_ASAP7_75t_$* ' $@.new
+	mv -f $@.new $@
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+check-reset: $(CHECK_DIR)/cells/asap7_R.v
+	tclsh scripts/reset_4state.tcl -out $(CHECK_DIR)/reset_4state/rtl \
+	    -rtl "$(RTL_FILES)" -liberty $(KIT_SEQ_LIB) \
+	    -models "$(MACRO_MODELS)" -cells $(CHECK_DIR)/cells/asap7_R.v
+
+check-reset-netlist: $(SYNTH_NETLIST) $(CELL_MODELS)
+	tclsh scripts/reset_4state.tcl -out $(CHECK_DIR)/reset_4state/synth \
+	    -netlist $(SYNTH_NETLIST) -models "$(MACRO_MODELS)" -cells "$(CELL_MODELS)"
+
+# ----------------------------------------------------------------------------
+# Merge decision and node latency
+# ----------------------------------------------------------------------------
+
+check-latency:
+	tclsh scripts/latency_probe.tcl -out $(CHECK_DIR)/latency \
+	    -rtl "$(RTL_FILES)" -models "$(MACRO_MODELS)" -cells $(KIT_SEQ_MODEL)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The final database by default, or a netlist given as SCAN_NETLIST
+SCAN_ODB     ?= $(BUILD_DIR)/final.odb
+SCAN_NETLIST ?=
+SCAN_CHAINS  ?= $(REPORT_DIR)/scan_chains.txt
+
+check-scan: $(CELL_MODELS)
+	tclsh scripts/scan_shift.tcl -out $(CHECK_DIR)/scan_shift \
+	    $(if $(SCAN_NETLIST),-netlist $(SCAN_NETLIST),-odb $(SCAN_ODB)) -chains $(SCAN_CHAINS) \
+	    -models "$(MACRO_MODELS)" -cells "$(CELL_MODELS)"
