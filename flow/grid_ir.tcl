@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# grid_ir.tcl  Static IR of the grid with estimated currents
+# ----------------------------------------------------------------------------
+
+source flow/pnr_setup.tcl
+
+if {[info exists ::env(IR_STAGE)]} {
+  set ir_stage $::env(IR_STAGE)
+} else {
+  set ir_stage 2_3_pdn
+}
+load_stage $ir_stage
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Estimated currents
+# ----------------------------------------------------------------------------
+
+# Every SRAM draws 4 mW. The logic draws 35 mW in all, shared out by cell
+# area, so the current follows where the cells are placed.
+set supply      0.7
+set macro_power 4.0e-3
+set logic_power 35.0e-3
+
+# Before placement the cells get a quick placement in this session only,
+# which is not written back.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  puts "ir: $unplaced cells unplaced, placing them for this estimate only"
+  global_placement -skip_io -density 0.55 -overflow 0.2
+  detailed_placement
+}
+
+set logic_area 0.0
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [$inst isPhysicalOnly]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set logic_area [expr {$logic_area + $area}]
+  lappend logic $inst $area
+}
+# The power is set on the instance object, because set_pdnsim_inst_power
+# finds an instance by a name pattern and misses escaped names such as
+# state_q\\[12\\]. An instance left out would get the timer's own estimate.
+set scene [sta::cmd_scene]
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+# ----------------------------------------------------------------------------
+# Resistance
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives no resistance. The stack's RC set-up gives kohm
+# per micron of minimum-width wire and kohm per cut, which become ohms per
+# square and per cut here.
+set stream [open $::env(RC_TCL) r]
+while {[gets $stream line] >= 0} {
+  if {[regexp {set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    $layer setResistance [expr {1e3 * $kohms * [um [$layer getWidth]]}]
+  } elseif {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
+    [[ord::get_db_tech] findLayer $name] setResistance [expr {1e3 * $kohms}]
+  }
+}
+close $stream
+
+# ----------------------------------------------------------------------------
+# Analysis
+# ----------------------------------------------------------------------------
+
+# On this grid the solver returns node voltages that move away from the
+# supply even with every instance at zero power (a few hundred mV at the
+# floorplan). The network is linear, so the drop caused by the estimated
+# currents is taken as the difference between a solve with them and one
+# with none, node by node.
+proc instance_voltages {path} {
+  set voltages {}
+  set stream [open $path r]
+  gets $stream header
+  set columns [split $header ,]
+  set x_column [lsearch -glob $columns {X*}]
+  set y_column [lsearch -glob $columns {Y*}]
+  set v_column [lsearch -glob $columns {*oltage*}]
+  set i_column [lsearch -glob $columns {*nstance*}]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line ,]
+    if {[lindex $fields $i_column] eq ""} {
+      continue
+    }
+    dict set voltages [lindex $fields $i_column] \
+      [list [lindex $fields $v_column] [lindex $fields $x_column] [lindex $fields $y_column]]
+  }
+  close $stream
+  return $voltages
+}
+
+proc set_powers {scale} {
+  foreach inst [$::block getInsts] {
+    psm::set_inst_power $inst $::scene 0.0
+  }
+  foreach inst [macro_instances] {
+    psm::set_inst_power $inst $::scene [expr {$scale * $::macro_power}]
+  }
+  foreach {inst area} $::logic {
+    psm::set_inst_power $inst $::scene [expr {$scale * $::logic_power * $area / $::logic_area}]
+  }
+}
+
+set channel [open $report_dir/grid_ir.$ir_stage.txt w]
+puts $channel "Static IR drop of the grid, $ir_stage, fed at the M7 strap ends on the north and south edges"
+puts $channel ""
+puts $channel [format "%-28s %8.1f mW" "macros, 4 mW each" [expr {1e3 * $macro_power * [llength [macro_instances]]}]]
+puts $channel [format "%-28s %8.1f mW over %d cells" "logic, by cell area" [expr {1e3 * $logic_power}] [expr {[llength $logic] / 2}]]
+puts $channel [format "%-28s %8.3f V" "supply" $supply]
+puts $channel ""
+puts $channel [format "%-5s %10s %8s %10s %6s  %s" net worst_mV worst_% offset_mV feeds location]
+set worst 0.0
+foreach net_name {VDD VSS} {
+  set_powers 0.0
+  analyze_power_grid -net $net_name -voltage_file $report_dir/grid_ir.$ir_stage.$net_name.unloaded.csv
+  set unloaded [instance_voltages $report_dir/grid_ir.$ir_stage.$net_name.unloaded.csv]
+  set_powers 1.0
+  analyze_power_grid -net $net_name -voltage_file $report_dir/grid_ir.$ir_stage.$net_name.voltage.csv
+  set loaded [instance_voltages $report_dir/grid_ir.$ir_stage.$net_name.voltage.csv]
+
+  set drop   0.0
+  set offset 0.0
+  set where  ""
+  set sign   [expr {$net_name eq "VDD" ? 1.0 : -1.0}]
+  dict for {name entry} $loaded {
+    lassign $entry voltage x y
+    set base [lindex [dict get $unloaded $name] 0]
+    set value [expr {$sign * ($base - $voltage)}]
+    set offset [expr {max($offset, abs($base - ($net_name eq "VDD" ? $supply : 0.0)))}]
+    if {$value > $drop} {
+      set drop  $value
+      set where "$name ($x, $y)"
+    }
+  }
+  set feeds   [llength [[$block findBTerm $net_name] getBPins]]
+  set percent [expr {100.0 * $drop / $supply}]
+  set worst   [expr {max($worst, $percent)}]
+  puts $channel [format "%-5s %10.2f %8.2f %10.1f %6d  %s" $net_name [expr {1e3 * $drop}] $percent [expr {1e3 * $offset}] $feeds $where]
+  puts [format "ir: %s worst drop %.2f mV (%.2f%%) at %s, unloaded offset %.1f mV" $net_name [expr {1e3 * $drop}] $percent $where [expr {1e3 * $offset}]]
+}
+puts $channel ""
+puts $channel "The offset column is the largest departure from the supply with no current"
+puts $channel "drawn at all, which the solver reports on this grid and which is taken out."
+puts $channel [format "limit 3.00 %%, worst %.2f %%" $worst]
+close $channel
+
+if {$worst > 3.0} {
+  puts "ir: estimated drop [format %.2f $worst]% is over the 3% limit"
+}

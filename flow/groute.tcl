@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# groute.tcl  Global route and congestion
+# ----------------------------------------------------------------------------
+
+source flow/pnr_setup.tcl
+
+load_stage 3_4_dpl
+read_constraints
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# M2 carries the cells' pin escapes and M6 and M7 the grid, so both are
+# derated more than the layers between them.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.3
+
+global_route -allow_congestion -verbose \
+  -congestion_report_file $report_dir/4_groute.congestion.rpt \
+  -guide_file $build_dir/4_groute.guide
+
+estimate_parasitics -global_routing
+report_clock_slack 4_groute
+
+connect_supplies
+check_supplies 4_groute
+check_constraints 4_groute
+save_stage 4_groute
+
+save_image -resolution 0.25 $report_dir/4_groute.png
+save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} $report_dir/4_groute.congestion.png
