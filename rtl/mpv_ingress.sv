@@ -66,6 +66,8 @@ module mpv_ingress
   logic [1:0]              skid_count_next;
   logic                    skid_write_pointer;
   logic                    skid_read_pointer;
+  logic                    skid_read_next;
+  logic [3:0]              skid_read_copy;
   logic                    ready_q;
   logic                    push;
   logic                    pop;
@@ -97,17 +99,16 @@ module mpv_ingress
   end
 
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+  assign skid_read_next  = skid_read_pointer ^ pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count         <= '0;
       skid_write_pointer <= 1'b0;
-      skid_read_pointer  <= 1'b0;
       ready_q            <= 1'b0;
     end else begin
       skid_count         <= skid_count_next;
       skid_write_pointer <= skid_write_pointer ^ push;
-      skid_read_pointer  <= skid_read_pointer ^ pop;
       ready_q            <= (skid_count_next != 2'd2);
     end
   end
@@ -118,9 +119,44 @@ module mpv_ingress
   logic       beat_last;
 
   assign beat_valid = (skid_count != 2'd0);
-  assign beat_data  = skid_read_pointer ? skid_data[1] : skid_data[0];
   assign beat_user  = skid_read_pointer ? skid_user[1] : skid_user[0];
   assign beat_last  = skid_read_pointer ? skid_last[1] : skid_last[0];
+
+  // The read pointer selects the packet type and last flag, and each quarter
+  // of the beat multiplexer has its own copy of it. Synthesis would merge the
+  // copies, so each register is kept.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_read_pointer <= 1'b0;
+    end else begin
+      skid_read_pointer <= skid_read_next;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_copy
+    logic pointer_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer_q <= 1'b0;
+      end else begin
+        pointer_q <= skid_read_next;
+      end
+    end
+
+    assign skid_read_copy[k]     = pointer_q;
+    assign beat_data[64*k +: 64] = pointer_q ? skid_data[1][64*k +: 64] : skid_data[0][64*k +: 64];
+  end
+
+  // Pointer copies against the pointer
+  // Unknown values before the first reset do not count as a mismatch.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((skid_read_copy == {4{skid_read_pointer}}) !== 1'b0);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Parser state

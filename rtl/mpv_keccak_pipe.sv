@@ -21,6 +21,7 @@ module mpv_keccak_pipe #(
   import mpv_pkg::*;
 
   localparam int                    LAST       = ROUND_STAGES - 1;
+  localparam int                    LANES      = STATE_WIDTH / 64;
   localparam int                    PASS_WIDTH = $clog2(PASSES);
   localparam logic [PASS_WIDTH-1:0] LAST_PASS  = PASS_WIDTH'(PASSES - 1);
 
@@ -35,30 +36,111 @@ module mpv_keccak_pipe #(
   logic [STATE_WIDTH-1:0]                  round_out    [ROUND_STAGES];
   logic [ROUND_STAGES-1:0][PASS_WIDTH-1:0] round_pass;
   logic [ROUND_STAGES-1:0][4:0]            round_index;
+  logic [ROUND_STAGES-1:0][TAG_WIDTH-1:0]  round_tag;
   logic [ROUND_STAGES-1:0]                 stage_enable;
   logic [ROUND_STAGES-1:0]                 stage_clk;
 
-  logic recirculate;
-  logic inject_fire;
+  // Last stage decisions, registered
+  logic                   exit_next;
+  logic                   recirculate_next;
+  logic [PASS_WIDTH-1:0]  first_pass_next;
+  logic                   recirculate;
+  logic [LANES-1:0]       recirculate_lane;
+  logic [PASS_WIDTH-1:0]  first_pass;
+  logic [4:0]             first_index;
+  logic [STATE_WIDTH-1:0] inject_state;
+  logic                   inject_fire;
 
-  // Exit and injection
-  assign exit_valid   = stage_valid[LAST] && (stage_pass[LAST] == LAST_PASS);
   assign exit_digest  = stage_state[LAST][DIGEST_WIDTH-1:0];
-  assign exit_tag     = stage_tag[LAST];
-  assign recirculate  = stage_valid[LAST] && !exit_valid;
-  assign inject_ready = !stage_valid[LAST] || exit_valid;
   assign inject_fire  = inject_valid && inject_ready;
   assign busy         = |stage_valid;
+  assign inject_state = {{(STATE_WIDTH - RATE_WIDTH){1'b0}}, inject_block};
+
+  // --------------------------------------------------------------------------
+  // Exit and recirculation
+  // --------------------------------------------------------------------------
+
+  // Stage LAST loads the valid bit, pass count and tag on its inputs at the
+  // next edge, so the exit, the recirculation and stage 0's pass are decided
+  // a cycle early and come from flops. The exit tag is zero outside exit
+  // cycles, so a decoded field of the tag serves as a qualified select.
+  assign exit_next        = stage_enable[LAST] && (round_pass[LAST] == LAST_PASS);
+  assign recirculate_next = stage_enable[LAST] && (round_pass[LAST] != LAST_PASS);
+  assign first_pass_next  = recirculate_next ? round_pass[LAST] + 1'b1 : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exit_valid   <= 1'b0;
+      exit_tag     <= '0;
+      inject_ready <= 1'b1;
+      first_pass   <= '0;
+      first_index  <= '0;
+    end else begin
+      exit_valid   <= exit_next;
+      exit_tag     <= exit_next ? round_tag[LAST] : '0;
+      inject_ready <= !recirculate_next;
+      first_pass   <= first_pass_next;
+      first_index  <= 5'(first_pass_next * ROUND_STAGES);
+    end
+  end
+
+  // One select per lane of the stage 0 multiplexer and one for the stage 0
+  // gate and tag. Synthesis would merge the copies, so each register is kept.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recirculate <= 1'b0;
+    end else begin
+      recirculate <= recirculate_next;
+    end
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic select_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_q <= 1'b0;
+      end else begin
+        select_q <= recirculate_next;
+      end
+    end
+
+    assign recirculate_lane[j]     = select_q;
+    assign round_in[0][64*j +: 64] = select_q ? stage_state[LAST][64*j +: 64] : inject_state[64*j +: 64];
+  end
+
+  // Registered decisions against the last stage
+  // Unknown values before the first reset do not count as a mismatch.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((exit_valid == (stage_valid[LAST] && (stage_pass[LAST] == LAST_PASS))) !== 1'b0);
+      assert ((inject_ready == !(stage_valid[LAST] && (stage_pass[LAST] != LAST_PASS))) !== 1'b0);
+      assert ((recirculate_lane == {LANES{stage_valid[LAST] && (stage_pass[LAST] != LAST_PASS)}}) !== 1'b0);
+      assert ((recirculate == (stage_valid[LAST] && (stage_pass[LAST] != LAST_PASS))) !== 1'b0);
+      assert ((exit_tag == ((stage_valid[LAST] && (stage_pass[LAST] == LAST_PASS)) ? stage_tag[LAST] : '0)) !== 1'b0);
+      assert ((first_pass == (recirculate ? stage_pass[LAST] + 1'b1 : '0)) !== 1'b0);
+      assert ((first_index == 5'(first_pass * ROUND_STAGES)) !== 1'b0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stages
+  // --------------------------------------------------------------------------
 
   // Stage 0 source
-  assign round_in[0]     = recirculate ? stage_state[LAST] : {{(STATE_WIDTH - RATE_WIDTH){1'b0}}, inject_block};
-  assign round_pass[0]   = recirculate ? stage_pass[LAST] + 1'b1 : '0;
+  assign round_pass[0]   = first_pass;
+  assign round_index[0]  = first_index;
+  assign round_tag[0]    = recirculate ? stage_tag[LAST] : inject_tag;
   assign stage_enable[0] = recirculate || inject_fire;
 
   // Later stage sources
   for (genvar s = 1; s < ROUND_STAGES; s++) begin : g_source
     assign round_in[s]     = stage_state[s - 1];
     assign round_pass[s]   = stage_pass[s - 1];
+    assign round_index[s]  = 5'(round_pass[s] * ROUND_STAGES + s);
+    assign round_tag[s]    = stage_tag[s - 1];
     assign stage_enable[s] = stage_valid[s - 1];
   end
 
@@ -67,8 +149,6 @@ module mpv_keccak_pipe #(
   // covers the state alone. Control stays on clk so that one job is never
   // copied into idle stages and reset always reaches the valid bits.
   for (genvar s = 0; s < ROUND_STAGES; s++) begin : g_stage
-    assign round_index[s] = 5'(round_pass[s] * ROUND_STAGES + s);
-
     mpv_keccak_round u_round (
       .state_in    (round_in[s]),
       .round_index (round_index[s]),
@@ -104,10 +184,7 @@ module mpv_keccak_pipe #(
 
   // Tags
   always_ff @(posedge clk) begin
-    stage_tag[0] <= recirculate ? stage_tag[LAST] : inject_tag;
-    for (int s = 1; s < ROUND_STAGES; s++) begin
-      stage_tag[s] <= stage_tag[s - 1];
-    end
+    stage_tag <= round_tag;
   end
 
 endmodule

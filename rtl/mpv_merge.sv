@@ -65,6 +65,8 @@ module mpv_merge
   // Sibling budget
   logic        sibling_header_seen;
   logic [15:0] siblings_left;
+  logic        left_zero;
+  logic        left_one;
 
   // Job FIFO
   logic [JOB_WIDTH-1:0] job_slot [2];
@@ -82,7 +84,6 @@ module mpv_merge
   logic heads_ready;
   logic candidate;
   logic needs_sibling;
-  logic left_zero;
   logic left_after_zero;
   logic sibling_ok;
   logic top_ok;
@@ -96,8 +97,7 @@ module mpv_merge
   assign candidate       = active && !batch_failed && heads_ready && (job_count != 2'd2);
   assign needs_sibling   = !pair;
 
-  assign left_zero       = (siblings_left == 16'd0);
-  assign left_after_zero = needs_sibling ? (siblings_left == 16'd1) : left_zero;
+  assign left_after_zero = needs_sibling ? left_one : left_zero;
   assign sibling_ok      = !needs_sibling || (sibling_header_seen && !left_zero);
 
   // The top job waits for the whole sibling packet, so no fault can follow it
@@ -232,15 +232,32 @@ module mpv_merge
   // Sibling budget
   // --------------------------------------------------------------------------
 
+  // The zero and one flags follow the count, so that the decision reads
+  // flops rather than two 16-bit compares.
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
       sibling_header_seen <= 1'b0;
       siblings_left       <= '0;
+      left_zero           <= 1'b1;
+      left_one            <= 1'b0;
     end else if (sibling_count_load) begin
       sibling_header_seen <= 1'b1;
       siblings_left       <= sibling_count;
+      left_zero           <= (sibling_count == 16'd0);
+      left_one            <= (sibling_count == 16'd1);
     end else if (decide && needs_sibling) begin
       siblings_left       <= siblings_left - 16'd1;
+      left_zero           <= left_one;
+      left_one            <= (siblings_left == 16'd2);
+    end
+  end
+
+  // Flags against the count
+  // Unknown values before the first reset do not count as a mismatch.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((left_zero == (siblings_left == 16'd0)) !== 1'b0);
+      assert ((left_one == (siblings_left == 16'd1)) !== 1'b0);
     end
   end
 

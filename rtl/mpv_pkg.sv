@@ -23,8 +23,14 @@ package mpv_pkg;
   localparam int ROOT_SLOTS   = 64;
   localparam int ROOT_ADDR    = 6;
 
-  // Ring tag: last level, destination queue, destination entry
-  localparam int TAG_WIDTH    = QUEUE_ADDR + 2;
+  // Ring tag: last level, node queue writes, destination entry
+  // Queue 0 has a write bit for each macro half, because each bit selects
+  // the write data of one half.
+  localparam int TAG_Q0_LOW   = QUEUE_ADDR;
+  localparam int TAG_Q0_HIGH  = QUEUE_ADDR + 1;
+  localparam int TAG_Q1       = QUEUE_ADDR + 2;
+  localparam int TAG_LAST     = QUEUE_ADDR + 3;
+  localparam int TAG_WIDTH    = QUEUE_ADDR + 4;
 
   // Batch limits
   localparam int MAX_DEPTH    = 32;

@@ -76,20 +76,25 @@ module mpv_queue_ctrl
   // Node queues
   // --------------------------------------------------------------------------
 
-  logic                  exit_write;
-  logic                  exit_queue;
+  localparam int HALF = DIGEST_WIDTH / 2;
+
   logic [QUEUE_ADDR-1:0] exit_entry;
   logic                  inject_last;
-  logic                  inject_queue;
   logic [QUEUE_ADDR-1:0] inject_entry;
   logic [QUEUE_ADDR:0]   written [2];
   logic [1:0]            exit_write_queue;
+  logic                  exit_write_high;
+  logic [1:0]            inject_write_queue;
   logic [1:0]            level_restart;
 
-  assign {inject_last, inject_queue, inject_entry} = inject_tag;
-  assign exit_write = exit_valid && !exit_tag[TAG_WIDTH-1];
-  assign exit_queue = exit_tag[TAG_WIDTH-2];
-  assign exit_entry = exit_tag[QUEUE_ADDR-1:0];
+  // The ring zeroes its exit tag outside exit cycles, so the tag's write bits
+  // are registered write selects. Queue 0's upper half has its own copy.
+  assign exit_write_queue   = {exit_tag[TAG_Q1], exit_tag[TAG_Q0_LOW]};
+  assign exit_write_high    = exit_tag[TAG_Q0_HIGH];
+  assign exit_entry         = exit_tag[QUEUE_ADDR-1:0];
+  assign inject_write_queue = {inject_tag[TAG_Q1], inject_tag[TAG_Q0_LOW]};
+  assign inject_last        = inject_tag[TAG_LAST];
+  assign inject_entry       = inject_tag[QUEUE_ADDR-1:0];
 
   // A ring exit writes first and a child read of that queue waits a cycle
   assign node_read_grant = node_read_request
@@ -97,11 +102,9 @@ module mpv_queue_ctrl
                            && !exit_write_queue[node_read_queue];
 
   for (genvar q = 0; q < 2; q++) begin : g_node
-    assign exit_write_queue[q] = exit_write && (exit_queue == 1'(q));
-
     // The first job of a level clears the count of the queue it will fill,
     // since every read of that queue's previous level is done by then.
-    assign level_restart[q] = inject_fire && !inject_last && (inject_queue == 1'(q)) && (inject_entry == '0);
+    assign level_restart[q] = inject_fire && inject_write_queue[q] && (inject_entry == '0);
 
     assign node_write[q]   = exit_write_queue[q] || ((q == 0) && leaf_write);
     assign node_enable[q]  = node_write[q] || (node_read_grant && (node_read_queue == 1'(q)));
@@ -121,8 +124,21 @@ module mpv_queue_ctrl
     end
   end
 
-  assign node_write_data[0] = exit_write_queue[0] ? exit_digest : beat_data;
-  assign node_write_data[1] = exit_digest;
+  assign node_write_data[0][HALF-1:0]            = exit_write_queue[0] ? exit_digest[HALF-1:0]
+                                                   : beat_data[HALF-1:0];
+  assign node_write_data[0][DIGEST_WIDTH-1:HALF] = exit_write_high ? exit_digest[DIGEST_WIDTH-1:HALF]
+                                                   : beat_data[DIGEST_WIDTH-1:HALF];
+  assign node_write_data[1]                      = exit_digest;
+
+  // Write selects against the exit
+  // Unknown values before the first reset do not count as a mismatch.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (((|exit_write_queue) == (exit_valid && !exit_tag[TAG_LAST])) !== 1'b0);
+      assert ((&exit_write_queue) !== 1'b1);
+      assert ((exit_write_high == exit_write_queue[0]) !== 1'b0);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Index queues

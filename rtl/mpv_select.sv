@@ -173,6 +173,13 @@ module mpv_select
     inject_block[1087]       = 1'b1;
   end
 
-  assign inject_tag = {current_last, !current_queue, current_dest_entry};
+  // The node queue write is decoded here, so the ring exit needs no decode
+  always_comb begin
+    inject_tag[QUEUE_ADDR-1:0] = current_dest_entry;
+    inject_tag[TAG_Q0_LOW]     = !current_last && current_queue;
+    inject_tag[TAG_Q0_HIGH]    = !current_last && current_queue;
+    inject_tag[TAG_Q1]         = !current_last && !current_queue;
+    inject_tag[TAG_LAST]       = current_last;
+  end
 
 endmodule
