@@ -38,6 +38,19 @@ stage  = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Scan ports in operation
+# ----------------------------------------------------------------------------
+
+# A scan flop times its SI pin whatever scan_en is, so the chain ends keep a
+# budget in operation too: 30% of the slower clock's period, the same share as
+# in shift.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
