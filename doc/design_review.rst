@@ -41,8 +41,9 @@ A run name is a run of the testbench ``mpv_tb``.
        to four digests of level L still in the ring go to the wrong queue or
        to the compare once the merge has moved on to level L + 1.
      - Serious
-     - The tag holds the destination entry, the destination queue and a
-       last-level bit, and the exit routes by the tag alone (section 2.4).
+     - The tag holds the destination entry, the destination queue (as
+       decoded write selects) and a last-level bit, and the exit routes by
+       the tag alone (section 2.4).
      - directed, random
    * - R3
      - The stage clock gates also held the valid bits. One job in an idle

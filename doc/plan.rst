@@ -118,10 +118,19 @@ the order in which they entered.
 
 Beside each stage register sit a valid bit, a pass count and the job tag, all
 on the free-running clock. Only the 1,600 state bits are behind the stage's
-clock gate. The tag holds the destination entry (8 bits), the destination
-queue and the last-level bit, and the exit routes by the tag alone. A
+clock gate. The tag holds the destination entry (8 bits), the last-level bit
+and the destination queue, decoded by select into one write select for queue 1
+and two for queue 0 (one for each macro half, because queue 0's write data is
+also muxed with the ingress leaf writes). The exit routes by the tag alone. A
 last-level digest goes to the root compare. Any other digest is written to its
 destination entry in the cycle it leaves the ring.
+
+The last stage loads its valid bit, pass count and tag from its own inputs, so
+the exit, the recirculation select and stage 0's round index are computed one
+cycle early from those inputs and registered. The recirculation select drives
+1,600 mux bits, so it is kept in one register copy per 64-bit lane, and the
+exit tag's write selects come straight from registers. Immediate assertions
+compare every copy with the expression that it replaces.
 
 The rate block is 1,088 bits. Bytes 0 to 31 hold the left child and bytes 32
 to 63 the right child, byte 64 is 0x06 and byte 135 is 0x80 (FIPS 202,
