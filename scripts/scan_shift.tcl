@@ -90,9 +90,10 @@ foreach path [concat $bench $option(-chains) $option(-models) $option(-cells) $o
 # Chain report
 # ----------------------------------------------------------------------------
 
-# One row a chain (index, clock, flops, scan input, scan output), an optional
-# header row, blank lines and # comments. Anything else stops the check.
-# Chains 0 to 14 shift on clk_core and chain 15 on clk_noc.
+# One row a chain as the stitching stage writes it (index, clock, length,
+# first flop, last flop), a header row, blank lines and # comments. Anything
+# else stops the check. Chain i runs from scan_in[i] to scan_out[i]; chains 0
+# to 14 shift on clk_core and chain 15 on clk_noc.
 array set chain_length {}
 array set chain_domain {}
 set line_number 0
@@ -101,15 +102,15 @@ foreach line [split [read_file $option(-chains)] \n] {
   if {[regexp {^\s*(#.*)?$} $line]} {
     continue
   }
-  if {[regexp -nocase {^\s*chain\s+clock\s+flops\s+scan_in\s+scan_out\s*$} $line]} {
+  if {[regexp -nocase {^\s*chain\s+domain\s+length\s+first\s+last\s*$} $line]} {
     continue
   }
-  if {![regexp {^\s*(\d+)\s+(clk_core|clk_noc)\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s*$} \
-          $line -> index clock length input output]} {
+  if {![regexp {^\s*(\d+)\s+(clk_core|clk_noc)\s+(\d+)\s+\S+\s+\S+\s*$} \
+          $line -> index clock length]} {
     finish 0 "unparsed line $line_number of $option(-chains): $line"
   }
-  if {$index >= $chain_count || $input != $index || $output != $index} {
-    finish 0 "chain $index uses scan_in\[$input\] and scan_out\[$output\]"
+  if {$index >= $chain_count} {
+    finish 0 "chain $index is beyond the $chain_count chains"
   }
   if {[info exists chain_length($index)]} {
     finish 0 "chain $index is listed twice"
