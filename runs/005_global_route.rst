@@ -1,0 +1,45 @@
+.. ----------------------------------------------------------------------------
+.. 005_global_route.rst  First global route of the placed design
+.. ----------------------------------------------------------------------------
+
+===================================
+Run S1.6: global route, overflow
+===================================
+
+The placed database of run S1.5 (commit 1bbacb2) was routed globally on M2 to
+M7 (clocks M4 to M7) with the adjustments of ``flow/groute.tcl`` (M2 0.5, M3 to
+M5 0.25, M6 and M7 0.3) and ten congestion iterations, to judge the floorplan
+(build/dev_lead/groute). The committed ``flow/groute.tcl`` runs up to 50
+iterations; a run of it on the same floorplan was stopped at iteration 16
+after 30 minutes, still in overflow. The final report of the ten-iteration run
+is in runs/excerpts/s1_6_groute_congestion.txt::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              532339        272066           51.11%             9 /  1 / 15971
+    M4              809323        487490           60.23%            11 /  1 / 58329
+    M6              698484        376706           53.93%             9 /  0 / 31209
+    Total          4265476       2135317           50.06%            33 / 24 / 110841
+
+Diagnosis
+=========
+
+The congestion map shows the whole permutation ring (the east 100 um) and the
+node queue columns in overflow, and the west third nearly free. 95% of the
+overflow is on the horizontal layers M2, M4 and M6. The placer is free to put
+the four round stages anywhere in the ring's region, so the 1,600-bit hops
+between stages and the rho and pi scatter inside each stage both run east to
+west, while the vertical layers (M3, M5, M7) are used at 22 to 57%. Over the
+macros only M5 to M7 are free, and M6 also carries the bus and the M6 straps.
+
+Next
+====
+
+* Fence the round stages in horizontal bands of the ring's region, so that the
+  hops between stages run on the vertical layers, as the plan intended.
+* Widen the ring's region by packing the macro columns further west, where
+  the map shows spare capacity, and move the select logic out of the node
+  queue pin channels (also the worst IR spot of run S1.5).
+* Buffer scan_en (9,090 pins, unbuffered at placement) before routing.
+
+The design does not meet the no-overflow bar of the placement milestone yet,
+and the item stands in signoff/pending.
