@@ -29,7 +29,7 @@ slice's registers.
 ================  =====  ========  ===========  ========================================
 Port              Dir    Clock     Budget (ps)  Function
 ================  =====  ========  ===========  ========================================
-clk_core          in               937.5 period Core clock
+clk_core          in               937.5        Core clock (period)
 rst_core_n        in     async                  Core reset, active low
 in_tdata[255:0]   in     clk_core  420          Ingress data
 in_tuser[1:0]     in     clk_core  420          Packet type, held for a whole packet
@@ -39,7 +39,7 @@ in_tready         out    clk_core  420          Ingress ready
 res_tdata[63:0]   out    clk_core  375          Result word
 res_tvalid        out    clk_core  375          Result valid
 res_tready        in     clk_core  375          Result ready
-clk_noc           in               833.3 period Fabric clock, asynchronous to clk_core
+clk_noc           in               833.3        Fabric clock (period), asynchronous to clk_core
 rst_noc_n         in     async                  Fabric reset, active low
 pt_in[287:0]      in     clk_noc   415          Pass-through bus in (west edge)
 pt_out[287:0]     out    clk_noc   415          Pass-through bus out (east edge)
@@ -214,22 +214,23 @@ Each macro has one port. Where two requests meet on one macro in one cycle,
 the outcome is fixed as listed below, and none is visible at the ports other
 than as a stall of in_tready.
 
-==================  =====================================  ==========================
-Macro               Requests that can meet                 Outcome
-==================  =====================================  ==========================
-Node queue 0, 1     Digest write from the ring, child read The write goes first and
-                                                           the read waits one cycle
-Sibling FIFO        Read for a hash, write from ingress    The read goes first and
-                                                           the write waits, stalling
-                                                           in_tready if the skid
-                                                           buffer is full
-Index queue 0, 1    Refill read, parent write, leaf write  Leaf writes end before
-                                                           hashing starts; a parent
-                                                           write goes before a read
-Root table          Root load, root read                   Never meet, because a
-                                                           batch's roots load before
-                                                           its top hash is issued
-==================  =====================================  ==========================
+==================  ======================================  ==========================
+Macro               Requests that can meet                  Outcome
+==================  ======================================  ==========================
+Node queue 0, 1     Digest write from the ring, child read  The write goes first and
+                                                            the read waits one cycle
+Sibling FIFO        Read for a hash, write from ingress     The read goes first and
+                                                            the write waits, stalling
+                                                            in_tready if the skid
+                                                            buffer is full
+Index queue 0, 1    Refill read, parent write, leaf write   Leaf writes end before
+                                                            hashing starts, and a
+                                                            parent write goes before
+                                                            a read
+Root table          Root load, root read                    Never meet, because a
+                                                            batch's roots load before
+                                                            its top hash is issued
+==================  ======================================  ==========================
 
 A level's child read of node-queue entry k waits until the digest of entry k
 has been written, so a level can start while the last hashes of the level

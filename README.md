@@ -30,7 +30,7 @@ Each figure names the run that made it; the runs are listed in
 | clk_core setup at SS, 5% OCV, placed (ideal clock) | WNS >= -47 ps at placement, 0 at sign-off | 0.0 ps (0 failing) | S1.5, 1bbacb2 | met at placement |
 | clk_noc setup at SS, placed (ideal clock) | WNS >= -42 ps at placement, 0 at sign-off | 0.0 ps | S1.5, 1bbacb2 | met at placement |
 | Hold at SS and FF | 0 | not measured (no clock tree yet) | | open |
-| Global-route overflow | 0 | see runs/005 | S1.6, 1bbacb2 | open |
+| Global-route overflow | 0 | 110,841 after 10 congestion iterations (M4 58,329, M6 31,209) | S1.6, 1bbacb2 | open |
 | Starting utilization | 46% | 45.95% | S1.5, 1bbacb2 | met |
 | SLVT share of cells | at most 35% | 0.04% placed | S1.5, 1bbacb2 | met at placement |
 | Static IR drop per rail | at most 3% | 3.35% estimated (4 mW a macro, 35 mW logic) | S1.5, 1bbacb2 | open |
