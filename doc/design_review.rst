@@ -55,8 +55,8 @@ A run name is a run of the testbench ``mpv_tb``.
        the 1,600 state bits are gated, and every gated bank follows the same
        rule (section 12.1).
      - directed (single-node batches, and the bench fails on any word with
-       no batch outstanding), signoff gatesim from random starts. Four-state
-       reset simulation not yet covered.
+       no batch outstanding), signoff gatesim from random starts, the
+       four-state reset simulation (make check-reset).
    * - R4
      - in_tready and res_tvalid fell only at the first edge after the reset
        was asserted, so a beat could be taken and lost, or a word handed
@@ -149,8 +149,8 @@ A run name is a run of the testbench ``mpv_tb``.
      - The share counts width, spacing and pads. The size parameter is chosen
        on the synthesized count, and hold buffers go in the pin channels
        (sections 6 and 11.1).
-     - scripts/strap_share.tcl. Placed count beside the
-       synthesized count not yet covered.
+     - scripts/strap_share.tcl, and the placed count (57,436) beside the
+       synthesized one (49,371) in the run records.
    * - R15
      - Stage 0's clock gate enable counted a just-finished slot as valid.
      - Minor
@@ -178,8 +178,8 @@ A run name is a run of the testbench ``mpv_tb``.
        fails BAD_SIBLING_COUNT at once at the last level, so a long packet
        cannot fill the sibling FIFO and deadlock (section 2.3).
      - faults (short, long, count 0 running long, too many and too few
-       siblings), mixed. A count more than 256 above the need not yet
-       covered.
+       siblings), mixed, directed (300 siblings past the need, beyond the
+       256-entry FIFO, with no deadlock).
    * - R18
      - An asynchronously asserted reset reaches hundreds of synchronous
        clears and the ready and valid outputs in the middle of a cycle, and
@@ -189,8 +189,9 @@ A run name is a run of the testbench ``mpv_tb``.
        behaviour is specified in clock edges, with a minimum of four edges
        (section 4, interface specification, section 6).
      - core_reset (minimum reset at every cycle of a batch, random resets
-       in traffic), noc_reset, both_resets. Four-state reset simulation not
-       yet covered.
+       in traffic, a reset first sampled at every edge of two batches),
+       noc_reset, both_resets, the four-state reset simulation (make
+       check-reset).
    * - R19
      - Rotated macros cannot be built. A 90-degree rotation puts the bit
        cells' fins and gates at right angles to those of the standard cells.
@@ -198,7 +199,9 @@ A run name is a run of the testbench ``mpv_tb``.
      - Macros only in R0, R180, MX or MY. Tall macros stand upright against
        the feed edges, M7 is sized by column current, and IR is shown below
        3% before the outline is frozen (sections 10.2 and 11.4).
-     - scripts/check_floorplan.tcl (orientation), flow/grid_ir.tcl (IR)
+     - scripts/check_floorplan.tcl (orientation), flow/grid_ir.tcl (IR).
+       The estimate is still 3.35% on the placed design, so the IR part
+       stays open in the pending list.
    * - R20
      - The index queues draw four times an SRAM's power density
        (11.4 W/mm2). Under the normal strap share an index queue column
