@@ -441,6 +441,11 @@ buffers and for the wire-bound ring. The real figures come from the first
 synthesis and are written to the floorplan report. The outline is fixed at RTL
 freeze.
 
+At commit 1bbacb2 synthesis gives A = 7,428 um2, so the core is 282.96 x
+139.32 um (516 rows, 39,422 um2, 45.95% after rounding to whole rows) and the
+die is 287.28 x 143.64 um. RTL freeze has not been declared, so these figures
+can still move.
+
 10. Floorplan
 =============
 
@@ -491,6 +496,27 @@ follows these rules:
   twice the normal M7 strap density, and local M6 straps tie it to the M7
   straps beside it.
 * The root table also stands against a feed edge.
+
+The arrangement of the first placed design (run S1.5) is listed below, with
+the lower left corner of each macro in um.
+
+=============================  ======  ========  ========  ==================
+Macros                         Orient  x         y         Edge
+=============================  ======  ========  ========  ==================
+u_index_q0                     MY      2.160     2.160     south, west corner
+u_index_q1                     MY      2.160     99.456    north, west corner
+u_sib_fifo_lo, u_sib_fifo_hi   MY, R0  26.190,   2.160     south
+                                       61.830
+u_node_q0_lo, u_node_q0_hi     MY, R0  78.570,   57.456    north
+                                       114.210
+u_node_q1_lo, u_node_q1_hi     MY, R0  130.950,  57.456    north
+                                       166.590
+u_root_table                   MY      150.012   2.160     south
+=============================  ======  ========  ========  ==================
+
+Each facing pair shares an 18.9 um pin channel with rows for hold buffers. The
+ring takes the east 101 um at full height. Its global route still overflows
+(110,841, mostly M4 and M6), so this arrangement is not final.
 
 The ring's stage-to-stage hops run on the vertical layers, so that the
 horizontal layers keep room for the bus and for the via pads under the M7
