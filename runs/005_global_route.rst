@@ -31,14 +31,43 @@ between stages and the rho and pi scatter inside each stage both run east to
 west, while the vertical layers (M3, M5, M7) are used at 22 to 57%. Over the
 macros only M5 to M7 are free, and M6 also carries the bus and the M6 straps.
 
+Second attempt: round stages in bands
+=====================================
+
+The four round stages were fenced into horizontal bands of the ring's region
+in the folded order 0, 1, 3, 2 from south to north, each band holding its
+stage's state flops and the round logic in their fan-in cone
+(build/dev_fp2, on the same floorplan and netlist). Placement still met
+timing (WNS 0.0 ps on both clocks at 3_4), but the overflow did not fall.
+
+======  ================  ==================
+Layer   S1.6 (free)       Bands
+======  ================  ==================
+M2      15,971            17,467
+M3      1,905             29,714
+M4      58,329            27,155
+M5      2,907             15,155
+M6      31,209            22,393
+M7      520               3,972
+Total   110,841           115,856
+======  ================  ==================
+
+The demand moved from the horizontal to the vertical layers but its total
+stayed, so the ring's region has too little routing capacity for its wiring,
+whatever the stage order. Two causes remain. The M7 straps over the ring are
+at a 3.6 um pitch for IR, and each rail stack leaves pads on M4 and M6 under
+every strap. The ring's 38,000 cells also sit in about a third of the core,
+while the west third of the die is nearly free.
+
 Next
 ====
 
-* Fence the round stages in horizontal bands of the ring's region, so that the
-  hops between stages run on the vertical layers, as the plan intended.
 * Widen the ring's region by packing the macro columns further west, where
   the map shows spare capacity, and move the select logic out of the node
   queue pin channels (also the worst IR spot of run S1.5).
+* Join the rails to the M7 straps over the ring through fewer stacks (for
+  example only under every second strap), which frees M4 and M6 tracks, and
+  weigh that against the IR estimate.
 * Buffer scan_en (9,090 pins, unbuffered at placement) before routing.
 
 The design does not meet the no-overflow bar of the placement milestone yet,
