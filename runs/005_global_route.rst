@@ -52,6 +52,11 @@ M7      520               3,972
 Total   110,841           115,856
 ======  ================  ==================
 
+A third run added a buffer tree on scan_en (121 buffers from a root buffer at
+the pin) to the bands and gave 122,244, so the buffering of scan_en costs
+routing rather than relieving it. Every border between bands carries two
+1,600-bit hops in the folded order, about 32 wires a micron.
+
 The demand moved from the horizontal to the vertical layers but its total
 stayed, so the ring's region has too little routing capacity for its wiring,
 whatever the stage order. Two causes remain. The M7 straps over the ring are
