@@ -21,9 +21,11 @@ S1.4  4d04c14  placement  -49.5 / -73.9           -297           n/a   127,799  
 S1.5  1bbacb2  placement  0.0 / 0.0               0.0            n/a   n/a       n/a  7,428       57,436  004_placement_timing.rst
 S1.6  1bbacb2  groute     not timed               n/a            n/a   110,841   n/a  7,428       57,436  005_global_route.rst
 S1.7  1bbacb2  groute     0.0 / 0.0 (placed)      0.0            n/a   115,856   n/a  7,428       57,436  005_global_route.rst
+S1.8  4d04c14  cts        -32.6 / +43.1           -67.6          -6.6  n/a       n/a  n/a         n/a     006_clock_tree.rst
 ====  =======  =========  ======================  =============  ====  ========  ===  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
 was measured on an earlier macro arrangement with 11.88 um pin channels
 and no rows in them. S1.7 is S1.6 with the round stages fenced in bands, a
-variant of the placement script that is not committed.
+variant of the placement script that is not committed. S1.8 hold is the
+fast-corner WNS of clk_core after the post-tree repair.

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# finish.tcl  Fill, final database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+source flow/route_setup.tcl
+
+load_route_stage 6_2_droute
+set ::clock_tree_built 1
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only. Decap cells carry M1 inside them and are placed after
+# routing, where they can break spacing to the router's M1 patches.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement
+
+connect_supplies
+check_supplies 6_3_fill
+save_stage 6_3_fill
+
+# ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog -remove_cells $physical_only $build_dir/final.v
+puts "stage final written"
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written above, because extraction drops the
+# router's patches from the session.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+report_stage_slack final
+report_clock_tree final
