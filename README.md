@@ -17,8 +17,10 @@ The picture is the placed design of run S1.5 (commit 1bbacb2), written by
 FIFO and root table against the south edge, index queues in the west corners,
 the permutation ring in the east 100 um, M7 straps in pink.
 
-**Status: not signed off.** The design has been placed but not yet routed, and
-`make signoff` has not run. RTL freeze has not been declared.
+**Status: not signed off.** The design is placed and meets the placement
+timing bar, but global route still overflows, so it has not been routed and
+`make signoff` has not run. The clock tree stage has run once on a development
+placement. RTL freeze has not been declared.
 
 ## Targets
 
@@ -29,7 +31,7 @@ Each figure names the run that made it; the runs are listed in
 |---|---|---|---|---|
 | clk_core setup at SS, 5% OCV, placed (ideal clock) | WNS >= -47 ps at placement, 0 at sign-off | 0.0 ps (0 failing) | S1.5, 1bbacb2 | met at placement |
 | clk_noc setup at SS, placed (ideal clock) | WNS >= -42 ps at placement, 0 at sign-off | 0.0 ps | S1.5, 1bbacb2 | met at placement |
-| Hold at SS and FF | 0 | not measured (no clock tree yet) | | open |
+| Hold at SS and FF | 0 | -6.6 ps at FF after a first clock tree on a development placement | S1.8, 4d04c14 | open |
 | Global-route overflow | 0 | 110,841 after 10 congestion iterations (M4 58,329, M6 31,209) | S1.6, 1bbacb2 | open |
 | Starting utilization | 46% | 45.95% | S1.5, 1bbacb2 | met |
 | SLVT share of cells | at most 35% | 0.04% placed | S1.5, 1bbacb2 | met at placement |
