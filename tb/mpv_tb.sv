@@ -123,6 +123,7 @@ module mpv_tb;
   bit              ready_after_release = 1'b0;
   bit              quiet               = 1'b0;
   bit              powered             = 1'b0;
+  bit              core_cleared        = 1'b0;
   int              core_resets         = 0;
 
   // Ingress
@@ -160,6 +161,7 @@ module mpv_tb;
   logic [3:0]      noc_reset_history   = '0;
   logic [287:0]    pt_history [2]      = '{default: '0};
   int              noc_samples         = 0;
+  bit              noc_cleared         = 1'b0;
   int              noc_resets          = 0;
   int              pt_checked          = 0;
 
@@ -377,8 +379,8 @@ module mpv_tb;
     bit in_fire;
     bit res_fire;
     cycle++;
-    in_fire  = in_tvalid && in_tready;
-    res_fire = res_tvalid && res_tready;
+    in_fire  = in_tvalid && in_tready && core_cleared;
+    res_fire = res_tvalid && res_tready && core_cleared;
 
     // Reset edges: E is the first edge sampled low, R the first high after it
     if (!rst_core_n) begin
@@ -395,6 +397,12 @@ module mpv_tb;
     end else if (releasing) begin
       since_release++;
     end
+
+    // Outputs are undefined until the first reset reaches the core. in_tready
+    // and res_tvalid are low from just after edge E + 1, so the monitors
+    // judge the streams from the sample of edge E + 2 on.
+    if (low_run >= 3)
+      core_cleared = 1'b1;
 
     // No transfer from edge E + 2 until the core leaves reset at R + 2
     quiet = (low_run >= 3) || (releasing && since_release <= 1);
@@ -461,7 +469,7 @@ module mpv_tb;
     if (res_fire && !quiet) begin
       check_word(res_tdata);
       last_progress = cycle;
-    end else if (res_tvalid && !quiet && low_run <= 1) begin
+    end else if (res_tvalid && !quiet && low_run <= 1 && core_cleared) begin
       result_pending = 1'b1;
       pending_word   = res_tdata;
     end
@@ -526,13 +534,18 @@ module mpv_tb;
     logic [287:0] data;
 
     // After edge n - 1: pt_in of edge n - 2 when rst_noc_n was high at n - 4 and n - 3
-    if (noc_samples >= 4) begin
+    if (noc_cleared && noc_samples >= 4) begin
       expected = (noc_reset_history[3] && noc_reset_history[2]) ? pt_history[1] : '0;
       if (pt_out !== expected)
         fail($sformatf("pt_out %072h, expected %072h", pt_out, expected));
       else
         pt_checked++;
     end
+
+    // pt_out is undefined until both stages are first cleared, at the edge
+    // two after rst_noc_n is sampled low, so it is judged from the next edge
+    if (noc_samples >= 2 && !noc_reset_history[1])
+      noc_cleared = 1'b1;
 
     // Histories
     if (!rst_noc_n && noc_reset_history[0])
