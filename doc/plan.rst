@@ -495,10 +495,13 @@ follows these rules:
   256x128 macro and ten times the logic's average. Its column gets at least
   twice the normal M7 strap density, and local M6 straps tie it to the M7
   straps beside it.
-* The root table also stands against a feed edge.
+* The root table also stands against a feed edge, above the sibling FIFO on
+  the north edge. The pin channels of the node queues must stay open to the
+  south and east, because every bus between the queues and the ring passes
+  there (run S2.3 in the run records).
 
-The arrangement of the first placed design (run S1.5) is listed below, with
-the lower left corner of each macro in um.
+The arrangement of the placed design (run S2.6) is listed below, with the
+lower left corner of each macro in um.
 
 =============================  ======  ========  ========  ==================
 Macros                         Orient  x         y         Edge
@@ -511,12 +514,14 @@ u_node_q0_lo, u_node_q0_hi     MY, R0  78.570,   57.456    north
                                        114.210
 u_node_q1_lo, u_node_q1_hi     MY, R0  130.950,  57.456    north
                                        166.590
-u_root_table                   MY      150.012   2.160     south
+u_root_table                   MY      26.190    94.656    north
 =============================  ======  ========  ========  ==================
 
 Each facing pair shares an 18.9 um pin channel with rows for hold buffers. The
-ring takes the east 101 um at full height. Its global route still overflows
-(110,841, mostly M4 and M6), so this arrangement is not final.
+ring takes the east 101 um at full height and the free band under the node
+queues. The first arrangement had the root table under node queue 1 against
+the south edge, which closed that band and left 110,841 overflow at global
+route (run S1.6).
 
 The ring's stage-to-stage hops run on the vertical layers, so that the
 horizontal layers keep room for the bus and for the via pads under the M7

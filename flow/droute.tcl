@@ -17,11 +17,12 @@ set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# M2 carries the cells' pin escapes and M6 and M7 the grid, so both are
-# derated more than the layers between them, as at the first global route
+# M2 and M3 carry the cells' pin escapes and are derated most. Above them
+# the grid's straps and via pads are already blockages to the router, so
+# M4 to M7 keep a small margin only.
 set_global_routing_layer_adjustment M2    0.5
-set_global_routing_layer_adjustment M3-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.3
+set_global_routing_layer_adjustment M3    0.3
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Each extra congestion iteration takes about a minute here. What overflow
 # is left after 30 is handed to the detailed router, which has the room to
@@ -36,16 +37,16 @@ global_route \
 estimate_parasitics -global_routing
 report_stage_slack 6_1_groute
 save_stage 6_1_groute
+set stage_start [clock milliseconds]
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The layers are those of set_routing_layers above
 set route_arguments [list \
-  -output_drc            $report_dir/6_2_droute_drc.rpt \
-  -bottom_routing_layer  $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer     $::env(MAX_ROUTING_LAYER) \
-  -verbose               1]
+  -output_drc $report_dir/6_2_droute_drc.rpt \
+  -verbose    1]
 detailed_route {*}$route_arguments
 
 # ----------------------------------------------------------------------------

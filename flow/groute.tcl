@@ -10,13 +10,14 @@ read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# M2 carries the cells' pin escapes and M6 and M7 the grid, so both are
-# derated more than the layers between them.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.3
+# M2 and M3 carry the cells' pin escapes and are derated most. Above them
+# the grid's straps and via pads are already blockages to the router, so
+# M4 to M7 keep a small margin only.
+set_global_routing_layer_adjustment M2    0.5
+set_global_routing_layer_adjustment M3    0.3
+set_global_routing_layer_adjustment M4-M7 0.15
 
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file $report_dir/4_groute.congestion.rpt \
   -guide_file $build_dir/4_groute.guide
 

@@ -89,11 +89,12 @@ set x [put_macro $sib_fifo_hi [expr {$x + $channel}] $core_y0 R0]
 set x [put_macro $node_q0_lo $x $north_y MY]
 set x [put_macro $node_q0_hi [expr {$x + $channel}] $north_y R0]
 set x [put_macro $node_q1_lo $x $north_y MY]
-set ring_x [put_macro $node_q1_hi [expr {$x + $channel}] $north_y R0]
+put_macro $node_q1_hi [expr {$x + $channel}] $north_y R0
 
-# The root table sits under node queue 1 against the south edge, its pins
-# facing the ring's exit and the result compare to the east.
-put_macro $root_table [expr {$ring_x - $root_width - 0.054}] $core_y0 MY
+# The root table stands against the north edge above the sibling FIFO, with
+# its pins to the east. Under the node queues it closed the only way from
+# their pin channels to the ring, and global route overflowed there.
+put_macro $root_table [expr {$core_x0 + $index_width + 15.66}] [expr {$core_y1 - [macro_height $root_table]}] MY
 
 check_macros 2_2_macros
 

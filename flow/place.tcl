@@ -61,9 +61,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # One site of padding each side leaves room for the repair buffers and
-# keeps pin access open in the ring's dense XOR trees.
+# keeps pin access open in the ring's dense XOR trees. The cells fill about
+# 38% of the free area. A target density of 0.45 spreads them over nearly
+# all of it, where 0.62 packed the ring and left the west third empty.
+# -skip_io is kept because without it the timing-driven pass diverged
+# (GPL-0307) with the bus stage fences in place.
 global_placement -skip_io -timing_driven -routability_driven \
-  -density 0.62 -pad_left 1 -pad_right 1
+  -density 0.45 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_clock_slack 3_1_gpl
