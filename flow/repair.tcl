@@ -10,10 +10,32 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
+# buffer_ports skips the inputs under case analysis, but scan_en and
+# test_mode switch in shift, so each gets a buffer beside its pin. scan_en
+# then drives every scan flop, and its case analysis is lifted while the
+# design is repaired so that repair_design builds its buffer tree.
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
 
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 report_clock_slack 3_3_repair.design
 
@@ -43,6 +65,9 @@ report_clock_slack 3_3_repair
 set counts [dict create L 0 SL 0 R 0]
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
   if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> vt]} {
     dict incr counts $vt
     incr total
