@@ -2,7 +2,7 @@
 # pnr.mk  Floorplan, grid, placement and global route stages
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place groute grid-ir check-floorplan clean-pnr
+.PHONY: floorplan place groute grid-ir check-floorplan update-feeds check-feeds clean-pnr
 
 STAMP_DIR   = $(BUILD_DIR)/stamps
 OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -58,6 +58,16 @@ $(REPORT_DIR)/grid_ir.%.txt: $(STAMP_DIR)/grid_ir.%.sha $(BUILD_DIR)/%.odb
 
 $(REPORT_DIR)/power_sources.toml: $(STAMP_DIR)/2_3_pdn.sha flow/feeds.tcl $(BUILD_DIR)/2_3_pdn.odb
 	$(call run_stage,flow/feeds.tcl,feeds)
+
+# The signoff configuration includes the committed copy of the feed points,
+# which must equal what the grid gives now
+FEEDS = signoff/mpv.feeds.toml
+
+update-feeds: $(REPORT_DIR)/power_sources.toml
+	cp $< $(FEEDS)
+
+check-feeds: $(REPORT_DIR)/power_sources.toml
+	diff $(FEEDS) $<
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -2,13 +2,28 @@
 # mpv.toml  Sign-off configuration of the verifier slice
 # ----------------------------------------------------------------------------
 
-include = "signoff/mpv.limits.toml"
+include = ["signoff/mpv.limits.toml", "signoff/mpv.feeds.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/mpv/1_synth.v"
 odb   = "build/mpv/final.odb"
+def   = "build/mpv/final.def"
 gds   = "build/mpv/final.gds"
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+# The seven-layer technology LEF that the stack set-up writes, and the cell
+# LEFs of the three flavours in use
+[platform]
+lef = [
+  "build/stack/asap7_tech_7m.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -61,3 +76,12 @@ sdc  = ["constraints/mpv_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mpv_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The sustained workload of the bench, at the clock periods that the bench
+# takes from signoff. The feed points stand in the included feeds file.
+[power]
+workload = "test=workload"
