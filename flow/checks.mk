@@ -32,9 +32,15 @@ check-reset: $(CHECK_DIR)/cells/asap7_R.v
 	    -rtl "$(RTL_FILES)" -liberty $(KIT_SEQ_LIB) \
 	    -models "$(MACRO_MODELS)" -cells $(CHECK_DIR)/cells/asap7_R.v
 
-check-reset-netlist: $(SYNTH_NETLIST) $(CELL_MODELS)
-	tclsh scripts/reset_4state.tcl -out $(CHECK_DIR)/reset_4state/synth \
-	    -netlist $(SYNTH_NETLIST) -models "$(MACRO_MODELS)" -cells "$(CELL_MODELS)"
+# The synthesized netlist by default, or a later one given as RESET_NETLIST.
+# Cell functions for the proofs of the netlist run come from the Liberty files.
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_LIBERTY  = $(call cell_libs,TT,$(VT_LIST))
+
+check-reset-netlist: $(RESET_NETLIST) $(CELL_MODELS)
+	tclsh scripts/reset_4state.tcl -out $(CHECK_DIR)/reset_4state/$(basename $(notdir $(RESET_NETLIST))) \
+	    -netlist $(RESET_NETLIST) -liberty "$(RESET_LIBERTY)" \
+	    -models "$(MACRO_MODELS)" -cells "$(CELL_MODELS)"
 
 # ----------------------------------------------------------------------------
 # Merge decision and node latency

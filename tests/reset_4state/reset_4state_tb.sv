@@ -76,6 +76,7 @@ module reset_4state_tb;
   int           batches;
   int           core_first;
   int           noc_first;
+  bit           stitched;
   int           errors = 0;
 
   logic [287:0] beats [MAX_BEATS];
@@ -123,6 +124,7 @@ module reset_4state_tb;
     if (!$value$plusargs("batches=%d", batches))  batches    = 8;
     if (!$value$plusargs("core_first=%d", core_first)) core_first = 5;
     if (!$value$plusargs("noc_first=%d", noc_first))   noc_first  = 7;
+    stitched = $test$plusargs("stitched");
     load_case();
   end
 
@@ -178,8 +180,9 @@ module reset_4state_tb;
         fail($sformatf("in_tready unknown after edge %0d (E = %0d)", core_edge, edge_e));
       if (res_tvalid === 1'bx || res_tvalid === 1'bz)
         fail($sformatf("res_tvalid unknown after edge %0d (E = %0d)", core_edge, edge_e));
-      if (^scan_out === 1'bx)
-        fail($sformatf("scan_out %h unknown after edge %0d", scan_out, core_edge));
+      // Once stitched, scan_out follows a chain flop and is unused in operation
+      if (!stitched && scan_out !== '0)
+        fail($sformatf("scan_out %h not low after edge %0d", scan_out, core_edge));
     end
 
     if (core_edge >= edge_e + 1 && core_edge <= edge_r + 1) begin
