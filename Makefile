@@ -85,6 +85,7 @@ clean-synth:
 # ----------------------------------------------------------------------------
 
 -include flow/checks.mk
+-include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Model, bench and sign-off function checks

@@ -34,6 +34,9 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
+# Fence regions are placement data with no mask layer
+options.lefdef_config.produce_regions = False
+
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.cell(args.top)
