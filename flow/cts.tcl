@@ -20,7 +20,6 @@ set clock_buffer BUFx12_ASAP7_75t_L
 # a macro tree clocked well ahead of the registers. Behind a buffer, an SRAM
 # is a branch like a clock gate, and the tree builder balances that branch's
 # latency against the registers.
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set sram_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set halo          2.16
 foreach inst [macro_instances] {
@@ -43,58 +42,6 @@ foreach inst [macro_instances] {
   [$buffer findITerm A] connect [$iterm getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-}
-# ----------------------------------------------------------------------------
-# Region buffers
-# ----------------------------------------------------------------------------
-
-# The north SRAMs form a wall about 100 um wide with no rows in it, and the
-# registers on a bare clock port net lie on all sides of it. A single tree
-# over them runs its branches across the wall, with long wires, slow edges
-# and up to 90 ps of skew. Each 72 um region of the die gets a buffer of its
-# own instead, so that the tree builder makes a compact tree in each region
-# and balances the regions against the clock gates and the SRAM branches.
-# The gated nets are left whole, since regions there spread their skew.
-proc add_region_buffers {clock_net master size} {
-  set block   [ord::get_db_block]
-  set prefix  [regsub -all {[^A-Za-z0-9]+} [$clock_net getName] _]
-  set regions [dict create]
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] ||
-        [string match ICG* [[$inst getMaster] getName]] || [string match *_clock_buffer [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    dict lappend regions "[expr {int([um $x] / $size)}]_[expr {int([um $y] / $size)}]" $iterm
-  }
-  if {[dict size $regions] < 2} {
-    return
-  }
-  dict for {region iterms} $regions {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set buffer [odb::dbInst_create $block $master "${prefix}_region_${region}_buffer"]
-    set net    [odb::dbNet_create $block "${prefix}_region_$region"]
-    $buffer setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    puts "clock: [$clock_net getName] region $region, [llength $iterms] registers"
-  }
-}
-
-foreach clock_net [list [$block findNet clk_core] [$block findNet clk_noc]] {
-  add_region_buffers $clock_net $buffer_master 72.0
 }
 
 connect_supplies

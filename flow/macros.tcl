@@ -93,8 +93,10 @@ put_macro $node_q1_hi [expr {$x + $channel}] $north_y R0
 
 # The root table stands against the north edge above the sibling FIFO, with
 # its pins to the east. Under the node queues it closed the only way from
-# their pin channels to the ring, and global route overflowed there.
-put_macro $root_table [expr {$core_x0 + $index_width + 15.66}] [expr {$core_y1 - [macro_height $root_table]}] MY
+# their pin channels to the ring, and global route overflowed there. Its
+# gap to index queue 1 is a full channel, so that rows reach the index
+# queue's clock pin at the north edge for that pin's buffer.
+put_macro $root_table [expr {$core_x0 + $index_width + $channel}] [expr {$core_y1 - [macro_height $root_table]}] MY
 
 check_macros 2_2_macros
 
