@@ -66,6 +66,45 @@ input_ns  = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The result word's unlisted bits read as zero (interface specification,
+# section 4.3), and the node count fits in 14 of the 16 bits of its field,
+# since a batch of 256 leaves hashes fewer than 8,192 parents
+[[allow]]
+what   = "constant_output"
+names  = ["res_tdata[4]", "res_tdata[5]", "res_tdata[6]", "res_tdata[7]",
+  "res_tdata[8]", "res_tdata[9]", "res_tdata[10]", "res_tdata[11]",
+  "res_tdata[12]", "res_tdata[13]", "res_tdata[14]", "res_tdata[15]",
+  "res_tdata[46]", "res_tdata[47]", "res_tdata[48]", "res_tdata[49]",
+  "res_tdata[50]", "res_tdata[51]", "res_tdata[52]", "res_tdata[53]",
+  "res_tdata[54]", "res_tdata[55]", "res_tdata[56]", "res_tdata[57]",
+  "res_tdata[58]", "res_tdata[59]", "res_tdata[60]", "res_tdata[61]",
+  "res_tdata[62]", "res_tdata[63]"]
+reason = "unlisted bits of the result word and the two top bits of its node count, zero by the specification"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Each reset input is asynchronous and reaches its domain only through a
+# two-stage synchronizer, asserted and released on the clock
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.sync_stage1"]
+modes  = ["func"]
+reason = "asynchronous reset input, synchronized in both edges by u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_noc_n"]
+to     = ["u_noc_reset_sync.sync_stage1"]
+modes  = ["func"]
+reason = "asynchronous reset input, synchronized in both edges by u_noc_reset_sync"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
