@@ -109,3 +109,14 @@ export ABC_LOAD_FF            =  3.9
 export SYNTH_FLOP_DONT_USE    =  DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 
 export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The first pass to the GDS runs five congestion iterations of global
+# route and stops the detailed router after one pass, so that the whole
+# sign-off can run on it. An empty DROUTE_END_ITER lets the router run until
+# it converges.
+export GROUTE_ITERATIONS      ?= 5
+export DROUTE_END_ITER        ?= 1

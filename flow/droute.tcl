@@ -1,52 +1,31 @@
 # ----------------------------------------------------------------------------
-# droute.tcl  Global and detailed routing on M2 to M7
+# droute.tcl  Detailed routing on M2 to M7
 # ----------------------------------------------------------------------------
 
 source flow/route_setup.tcl
 
-load_route_stage 5_2_post_cts
+load_route_stage 6_1_groute
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# M2 and M3 carry the cells' pin escapes and are derated most. Above them
-# the grid's straps and via pads are already blockages to the router, so
-# M4 to M7 keep a small margin only.
-set_global_routing_layer_adjustment M2    0.5
-set_global_routing_layer_adjustment M3    0.3
-set_global_routing_layer_adjustment M4-M7 0.15
-
-# Each extra congestion iteration takes about a minute here. What overflow
-# is left after 30 is handed to the detailed router, which has the room to
-# resolve a little of it.
-pin_access
-global_route \
-  -congestion_report_file $report_dir/6_1_congestion.rpt \
-  -congestion_iterations  30 \
-  -allow_congestion \
-  -verbose
-
-estimate_parasitics -global_routing
-report_stage_slack 6_1_groute
-save_stage 6_1_groute
-set stage_start [clock milliseconds]
-
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The layers are those of set_routing_layers above
+# The router follows the guides that the global route stage saved. The
+# layers are those of set_routing_layers above. DROUTE_END_ITER, when set,
+# stops the router after that many passes, violations or not.
 set route_arguments [list \
   -output_drc $report_dir/6_2_droute_drc.rpt \
   -verbose    1]
+if {$::env(DROUTE_END_ITER) ne ""} {
+  lappend route_arguments -droute_end_iter $::env(DROUTE_END_ITER)
+}
 detailed_route {*}$route_arguments
 
 # ----------------------------------------------------------------------------

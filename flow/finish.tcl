@@ -12,9 +12,16 @@ read_constraints
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fillers only. Decap cells carry M1 inside them and are placed after
-# routing, where they can break spacing to the router's M1 patches.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in every flavour in use, since the filler placer
+# matches the threshold implant of the cells beside each gap. Decap cells
+# carry M1 inside them and are placed after routing, where they can break
+# spacing to the router's M1 patches.
+set fillers {}
+foreach vt $::env(VT_LIST) {
+  set tag [string map {VT {}} $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement
 
 connect_supplies
@@ -52,3 +59,5 @@ read_spef $build_dir/final.spef
 
 report_stage_slack final
 report_clock_tree final
+
+save_image -resolution 0.25 $report_dir/final.png

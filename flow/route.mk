@@ -2,7 +2,7 @@
 # route.mk  Clock tree, routing, fill, GDS and hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route finish views clean-route
+.PHONY: cts route eco finish views clean-route
 
 OPENROAD     ?= openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 STAMP_DIR    ?= $(BUILD_DIR)/stamps
@@ -20,6 +20,7 @@ endef
 
 cts:    $(BUILD_DIR)/5_2_post_cts.odb
 route:  $(BUILD_DIR)/6_2_droute.odb
+eco:    $(BUILD_DIR)/6_4_eco.odb
 finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 views:  $(VIEW_DIR)/mpv.lef $(VIEW_DIR)/mpv.gds
 
@@ -43,11 +44,29 @@ $(BUILD_DIR)/5_2_post_cts.odb: $(STAMP_DIR)/5_2_post_cts.sha $(BUILD_DIR)/5_1_ct
 # Routing
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/6_droute.sha: $(STAMP_DIR)/5_2_post_cts.sha flow/droute.tcl FORCE
+$(STAMP_DIR)/6_1_groute.sha: $(STAMP_DIR)/5_2_post_cts.sha flow/route_global.tcl FORCE
+	$(call update_stamp,$(GROUTE_ITERATIONS))
+
+$(BUILD_DIR)/6_1_groute.odb: $(STAMP_DIR)/6_1_groute.sha $(BUILD_DIR)/5_2_post_cts.odb
+	$(call run_route_stage,flow/route_global.tcl,6_1_groute)
+
+$(STAMP_DIR)/6_droute.sha: $(STAMP_DIR)/6_1_groute.sha flow/droute.tcl FORCE
+	$(call update_stamp,$(DROUTE_END_ITER))
+
+$(BUILD_DIR)/6_2_droute.odb: $(STAMP_DIR)/6_droute.sha $(BUILD_DIR)/6_1_groute.odb
+	$(call run_route_stage,flow/droute.tcl,6_2_droute)
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# A trial stage beside the chain to the GDS, which does not read it yet
+
+$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_droute.sha flow/eco.tcl FORCE
 	$(call update_stamp)
 
-$(BUILD_DIR)/6_1_groute.odb $(BUILD_DIR)/6_2_droute.odb &: $(STAMP_DIR)/6_droute.sha $(BUILD_DIR)/5_2_post_cts.odb
-	$(call run_route_stage,flow/droute.tcl,6_droute)
+$(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb
+	$(call run_route_stage,flow/eco.tcl,6_4_eco)
 
 # ----------------------------------------------------------------------------
 # Fill, database, DEF, netlist and GDS

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# route_global.tcl  Global route of the clocked design
+# ----------------------------------------------------------------------------
+
+source flow/route_setup.tcl
+
+load_route_stage 5_2_post_cts
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# M2 and M3 carry the cells' pin escapes and are derated most. Above them
+# the grid's straps and via pads are already blockages to the router, so
+# M4 to M7 keep a small margin only.
+set_global_routing_layer_adjustment M2    0.5
+set_global_routing_layer_adjustment M3    0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Each extra congestion iteration takes three to four minutes here, and
+# iterations past ten gain little. What overflow is left is handed to the
+# detailed router.
+pin_access
+global_route \
+  -congestion_report_file $report_dir/6_1_congestion.rpt \
+  -congestion_iterations  $::env(GROUTE_ITERATIONS) \
+  -allow_congestion \
+  -verbose
+
+estimate_parasitics -global_routing
+report_stage_slack 6_1_groute
+save_stage 6_1_groute
+
