@@ -115,8 +115,8 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 # ----------------------------------------------------------------------------
 
 # The first pass to the GDS runs five congestion iterations of global
-# route and stops the detailed router after one pass, so that the whole
-# sign-off can run on it. An empty DROUTE_END_ITER lets the router run until
-# it converges.
+# route and stops the detailed router after its passes 0 and 1, so that the
+# whole sign-off can run on it. An empty DROUTE_END_ITER lets the router run
+# until it converges.
 export GROUTE_ITERATIONS      ?= 5
 export DROUTE_END_ITER        ?= 1

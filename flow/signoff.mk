@@ -27,7 +27,7 @@ signoff:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/signoff.status $(OWN_DIR)/own_checks.status
 	@echo "signoff run $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOG)"
-	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_THREADS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(OWN_DIR)/signoff.status
+	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(OWN_DIR)/signoff.status
 	-$(MAKE) --no-print-directory own-checks; echo $$? > $(OWN_DIR)/own_checks.status
 	@status=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo none); \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_LOG) 2>/dev/null | tail -1); \
