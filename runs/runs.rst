@@ -11,21 +11,37 @@ record. Timing is at the slow corner (SS, 0.63 V, 100 C) with the 5% derates
 and the uncertainty of the SDC. Hold, DRC and routed figures are blank until
 the design is routed.
 
-====  =======  =========  ======================  =============  ====  ========  ===  ==========  ======  =========================
-Run   Commit   Stage      WNS core / noc (ps)     TNS core (ps)  Hold  Overflow  DRC  Area (um2)  Cells   Record
-====  =======  =========  ======================  =============  ====  ========  ===  ==========  ======  =========================
-S1.1  30761d9  synthesis  +226 / +301 (no wires)  0              n/a   n/a       n/a  7,360       48,925  001_first_synthesis.rst
-S1.2  1bbacb2  bench      n/a                     n/a            n/a   n/a       n/a  n/a         n/a     002_bench_and_mutants.rst
-S1.3  8f99dc1  grid       n/a                     n/a            n/a   n/a       n/a  n/a         n/a     003_grid_ir.rst
-S1.4  4d04c14  placement  -49.5 / -73.9           -297           n/a   127,799   n/a  n/a         54,999  004_placement_timing.rst
-S1.5  1bbacb2  placement  0.0 / 0.0               0.0            n/a   n/a       n/a  7,428       57,436  004_placement_timing.rst
-S1.6  1bbacb2  groute     not timed               n/a            n/a   110,841   n/a  7,428       57,436  005_global_route.rst
-S1.7  1bbacb2  groute     0.0 / 0.0 (placed)      0.0            n/a   115,856   n/a  7,428       57,436  005_global_route.rst
-S1.8  4d04c14  cts        -32.6 / +43.1           -67.6          -6.6  n/a       n/a  n/a         n/a     006_clock_tree.rst
-====  =======  =========  ======================  =============  ====  ========  ===  ==========  ======  =========================
+=====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
+Run    Commit   Stage      WNS core / noc (ps)     TNS core (ps)  Hold    Overflow  DRC     IR         Area (um2)  Cells   Record
+=====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
+S1.1   30761d9  synthesis  +226 / +301 (no wires)  0              n/a     n/a       n/a     n/a        7,360       48,925  001_first_synthesis.rst
+S1.2   1bbacb2  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     002_bench_and_mutants.rst
+S1.3   8f99dc1  grid       n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     003_grid_ir.rst
+S1.4   4d04c14  placement  -49.5 / -73.9           -297           n/a     127,799   n/a     n/a        n/a         54,999  004_placement_timing.rst
+S1.5   1bbacb2  placement  0.0 / 0.0               0.0            n/a     n/a       n/a     3.35% est  7,428       57,436  004_placement_timing.rst
+S1.6   1bbacb2  groute     not timed               n/a            n/a     110,841   n/a     n/a        7,428       57,436  005_global_route.rst
+S1.7   1bbacb2  groute     0.0 / 0.0 (placed)      0.0            n/a     115,856   n/a     n/a        7,428       57,436  005_global_route.rst
+S1.8   4d04c14  cts        -32.6 / +43.1           -67.6          -6.6    n/a       n/a     n/a        n/a         n/a     006_clock_tree.rst
+S2.1   508a766  groute     0.0 / 0.0 (placed)      0.0            n/a     86,774    n/a     n/a        7,428       57,436  007_floorplan_rework.rst
+S2.2   508a766  groute     0.0 / 0.0 (placed)      0.0            n/a     143,983   n/a     n/a        7,428       n/a     007_floorplan_rework.rst
+S2.3   508a766  groute     0.0 / 0.0 (placed)      0.0            n/a     17,404    n/a     n/a        7,428       n/a     007_floorplan_rework.rst
+S2.4   508a766  groute     0.0 / 0.0 (placed)      0.0            n/a     150,579   n/a     n/a        7,428       n/a     007_floorplan_rework.rst
+S2.5   508a766  groute     0.0 / 0.0 (placed)      0.0            n/a     6,793     n/a     n/a        7,428       n/a     007_floorplan_rework.rst
+S2.6   0cde028  groute     0.0 / 0.0 (placed)      0.0            n/a     5,958     n/a     3.73% est  7,428       n/a     008_first_full_pass.rst
+S2.7   0cde028  cts        -5.6 / +53.2            -13.1          -67.3   n/a       n/a     n/a        n/a         n/a     008_first_full_pass.rst
+S2.8   0cde028  droute     stopped                 n/a            n/a     8,069     35,049  n/a        n/a         n/a     008_first_full_pass.rst
+S2.9   de00e1b  droute     -182.1 / -121.9         -21,057        -128.9  10,937    26,912  n/a        n/a         n/a     008_first_full_pass.rst
+S2.10  de00e1b  signoff    -182.1 (func SS)        -22,450        -126.8  n/a       26,552  7.80%      9,520       62,257  008_first_full_pass.rst
+=====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
 was measured on an earlier macro arrangement with 11.88 um pin channels
 and no rows in them. S1.7 is S1.6 with the round stages fenced in bands, a
 variant of the placement script that is not committed. S1.8 hold is the
 fast-corner WNS of clk_core after the post-tree repair.
+
+From S2.6 on, the area is the synthesized standard-cell area until S2.10,
+which gives signoff's placed cell area and count (no fill, taps or end
+caps). IR marked est is the own estimate with 35 mW of logic; S2.10 is
+signoff's drop at the workload's power. S2.9 timing is from the finish
+stage's own extraction; S2.10 TNS is signoff's total over setup endpoints.
