@@ -497,9 +497,26 @@ def force_target(flop, state, time):
     cell = cells[kind]
     pin_nets = {pin: pins.get(pin, "1'b0") for pin in variables(cell.next_state)}
     unknown = [pin for pin, net in pin_nets.items() if not known(pin_nets[pin], time)]
+    values = {pin: MASK if waveform.value(net, time) == "1" else 0 for pin, net in pin_nets.items()}
+
+    # A scan flop's SI is unknown too before reset, but with SE low the next
+    # state does not depend on it, so only the inputs that matter count
+    def matters(pin):
+        others = [other for other in unknown if other != pin]
+        for combination in range(1 << len(others)):
+            trial = dict(values)
+            for bit, other in enumerate(others):
+                trial[other] = MASK if combination >> bit & 1 else 0
+            trial[pin] = 0
+            low = evaluate(cell.next_state, trial)
+            trial[pin] = MASK
+            if evaluate(cell.next_state, trial) != low:
+                return True
+        return False
+
+    unknown = [pin for pin in unknown if matters(pin)]
     if len(unknown) != 1:
         return None, None
-    values = {pin: MASK if waveform.value(net, time) == "1" else 0 for pin, net in pin_nets.items()}
     for value in (0, 1):
         values[unknown[0]] = MASK if value else 0
         if evaluate(cell.next_state, values) == (MASK if state else 0):
