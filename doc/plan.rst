@@ -443,8 +443,8 @@ freeze.
 
 At commit 1bbacb2 synthesis gives A = 7,428 um2, so the core is 282.96 x
 139.32 um (516 rows, 39,422 um2, 45.95% after rounding to whole rows) and the
-die is 287.28 x 143.64 um. RTL freeze has not been declared, so these figures
-can still move.
+die is 287.28 x 143.64 um (41,265 um2). The RTL is frozen at commit 1bbacb2,
+so this is the final outline.
 
 10. Floorplan
 =============
@@ -514,7 +514,7 @@ u_node_q0_lo, u_node_q0_hi     MY, R0  78.570,   57.456    north
                                        114.210
 u_node_q1_lo, u_node_q1_hi     MY, R0  130.950,  57.456    north
                                        166.590
-u_root_table                   MY      26.190    94.656    north
+u_root_table                   MY      29.430    94.656    north
 =============================  ======  ========  ========  ==================
 
 Each facing pair shares an 18.9 um pin channel with rows for hold buffers. The
@@ -523,9 +523,10 @@ queues. The first arrangement had the root table under node queue 1 against
 the south edge, which closed that band and left 110,841 overflow at global
 route (run S1.6).
 
-The ring's stage-to-stage hops run on the vertical layers, so that the
-horizontal layers keep room for the bus and for the via pads under the M7
-straps.
+The placer puts part of the ring in the band under the node queues, so its
+stage-to-stage hops cross the column at x 160 to 183 um, under and over node
+queue 1. The global-route overflow that is left (5,958 after 30 iterations,
+run S2.6) lies in that column.
 
 11. Power grid and IR drop
 ==========================
@@ -630,11 +631,15 @@ same feed points as power sources.
 12.1 Clock trees
 ----------------
 
-Each clock has one tree from its port. An SRAM clock pin loads 25 fF, as much
-as about 50 flop clock pins, so each gets its own strong buffer beside the pin,
-balanced into the register tree, to meet the 60 ps clock slew limit at the slow
-corner. The clk_noc tree spans the die from west to east, and both bus stages
-are port registers that must sit near its mean arrival.
+Each clock has one tree from its port, built by the tree builder with BUFx12
+and clock wires estimated on M5. An SRAM clock pin loads 25 fF, as much as
+about 50 flop clock pins, so each gets its own BUFx24 beside the pin, balanced
+into the register tree, to meet the 60 ps clock slew limit. The clk_noc tree
+spans the die from west to east, and both bus stages are port registers that
+must sit near its mean arrival. Trees built per region of the die, tried
+first, spread the register arrivals over 147 ps, against 107 ps for one tree
+(run S2.7). The balancing of the SRAM branches is still uneven (up to 136 ps
+after the register mean at the slow corner) and is repaired for hold.
 
 Each round stage has a clock gate on its 1,600 state bits, enabled when a valid
 job enters that stage. Each datapath bank has one too: the skid buffer data,
@@ -685,11 +690,16 @@ Macro orientation and pin sides     Section 10                      scripts/chec
 Pin layers, routing layers          M4 and M5, M2 to M7             scripts/check_floorplan.tcl
 Strap share                         25% of M6 and of M7 tracks      scripts/strap_share.tcl
 IR before freeze                    21 mV per net                   flow/grid_ir.tcl
-SLVT share                          35% of cells                    Project script
-No shape above M7                   None in the GDS                 Project script
-Scan shift                          Every chain                     Shift simulation
-Reset                               No unknown control output       Four-state simulation (Icarus)
-Merge decision                      One cycle                       Project script
-Node latency                        30 cycles                       Project script
+SLVT share                          35% of cells                    scripts/vt_share.tcl
+No shape above M7                   None in the GDS                 scripts/gds_layers.py
+Scan shift                          Every chain                     scripts/scan_shift.tcl
+Reset                               No unknown control output       scripts/reset_4state.tcl
+Merge decision                      One cycle                       scripts/latency_probe.tcl
+Node latency                        30 cycles                       scripts/latency_probe.tcl
 Throughput                          Ratio 1.05                      Workload run, signoff goal
 ==================================  ==============================  =================================
+
+``make signoff`` runs the whole signoff configuration in both modes, func and
+shift, at every corner, and then each of these scripts on the final database,
+netlist and GDS. The slice is hardened flat as one level, so there is no
+timing across levels to run.

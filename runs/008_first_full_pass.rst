@@ -196,3 +196,36 @@ immediate assertions in mpv_queue_ctrl, which are guarded by the
 synchronized reset output and so see the unreset state before the first
 reset. signoff's RTL runs start from zero and do not hit this; the guard is
 a weakness of the assertions, not of the design.
+
+Own checks (S2.10)
+==================
+
+The own checks of ``make signoff`` on the final files::
+
+    floorplan      PASS  check_floorplan: all passed
+    vt-share       PASS  vt_share: PASS SLVT 0.10% of 62257 logic cells
+    gds-layers     PASS  gds_layers: PASS build/mpv/final.gds: 950161 shapes on 38 mapped layers, none above M7
+    scan           PASS  scan_shift: PASS 16 chains shift 9150 flops with the expected delay and inversion
+    reset          PASS  reset_4state rtl: PASS no unknown control output after reset, batches checked
+    reset-netlist  FAIL  reset_4state final: FAIL unknowns not resolved (20 errors remain, ...)
+    latency        PASS  latency_probe: PASS merge decision every 1 cycle, node latency 28 cycles (limit 30)
+
+The four-state run on the final netlist failed because every scan flop's SI
+is unknown before reset, so the proven-fixed captures had two unknown inputs
+and the check found no single input to force. Commit c8b0cdf counts an
+unknown input only where the next state depends on it (SI drops out while
+SE is low). The final netlist then passes with 9 proven forces, the
+synthesized netlist still passes, and the netlist with result_valid's reset
+removed still fails.
+
+Second signoff run (S2.11)
+==========================
+
+With the stale rows removed (commit 4f4ef4e), ``signoff run`` on the same
+final files gave the same figures and the verdict::
+
+    SIGNOFF OPEN mpv (not signed off): 22 passed; open: routing, ir, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so every miss stands in signoff/pending. The check record compared the run
+with runs/signoff.csv and passed.

@@ -10,39 +10,62 @@ clk_noc register stages. The block is hardened flat on ASAP7 with M8 and M9
 removed, at 937.5 ps (1.0667 GHz, SS, 0.63 V, 100 C), in the project's own
 make-driven Yosys and OpenROAD flow.
 
-![Placed design](doc/mpv_placed.png)
+![Routed design](doc/mpv_routed.png)
 
-The picture is the placed design of run S1.5 (commit 1bbacb2), written by
-`flow/detail_place.tcl`: node queues upright against the north edge, sibling
-FIFO and root table against the south edge, index queues in the west corners,
-the permutation ring in the east 100 um, M7 straps in pink.
+The picture is the routed design of run S2.9 (flow of commit de00e1b),
+written by `flow/finish.tcl`: node queues upright against the north edge,
+the root table north of the sibling FIFO, the sibling FIFO against the south
+edge, index queues in the west corners, the permutation ring in the east
+100 um and in the band under the node queues, M7 straps in pink. The placed
+design of run S1.5 is in doc/mpv_placed.png.
 
-**Status: not signed off.** The design is placed and meets the placement
-timing bar, but global route still overflows, so it has not been routed and
-`make signoff` has not run. The clock tree stage has run once on a development
-placement. RTL freeze has not been declared.
+**Status: not signed off (SIGNOFF OPEN).** The full-size design has been
+taken through the whole flow to a GDS once, and `make signoff` has run end
+to end in both modes (run S2.10). That first pass stopped the detailed
+router after two passes, so the layout is complete but not clean. In the
+second signoff run on the same files (S2.11, commit 4f4ef4e) 22 checks pass,
+among them bench, gatesim, coverage, mutants, equivalence, structure,
+crossings, power, grid and the constraint checks; routing, DRC, LVS, slack,
+clocks, electrical and IR are open, each listed in signoff/pending with its
+figure. The first run's verdict was FAIL only because the pending list of
+the placement milestone still named twelve checks that now pass. Global
+route still overflows.
+
+**RTL freeze.** The RTL is frozen at commit 1bbacb2 (ROUND_STAGES 4,
+49,362 synthesized cells). The outline that 46% starting utilization gives
+is final: die 287.28 x 143.64 um (41,265 um2), core 282.96 x 139.32 um
+(39,422 um2), 45.95% starting utilization. Any later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst). S2.10 and S2.11 are the whole signoff runs
+on the final files of run S2.9, with the same figures.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, placed (ideal clock) | WNS >= -47 ps at placement, 0 at sign-off | 0.0 ps (0 failing) | S1.5, 1bbacb2 | met at placement |
-| clk_noc setup at SS, placed (ideal clock) | WNS >= -42 ps at placement, 0 at sign-off | 0.0 ps | S1.5, 1bbacb2 | met at placement |
-| Hold at SS and FF | 0 | -6.6 ps at FF after a first clock tree on a development placement | S1.8, 4d04c14 | open |
-| Global-route overflow | 0 | 110,841 after 10 congestion iterations (M4 58,329, M6 31,209) | S1.6, 1bbacb2 | open |
-| Starting utilization | 46% | 45.95% | S1.5, 1bbacb2 | met |
-| SLVT share of cells | at most 35% | 0.04% placed | S1.5, 1bbacb2 | met at placement |
-| Static IR drop per rail | at most 3% | 3.35% estimated (4 mW a macro, 35 mW logic) | S1.5, 1bbacb2 | open |
-| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 11.81%, M7 24.10% | S1.5, 1bbacb2 | met |
-| No shape above M7 | none | no GDS yet | | open |
+| clk_core setup at SS, 5% OCV | WNS >= 0 | -182.1 ps (645 endpoints) on the unfinished route; 0.0 ps placed | S2.10, de00e1b; S2.6, 0cde028 | open |
+| clk_noc setup at SS | WNS >= 0 | -121.9 ps (43 endpoints) in the finish stage's own extraction | S2.9, de00e1b | open |
+| Hold at SS, TT and FF, both modes | 0 | -126.8 ps at FF (1,229 endpoints) | S2.10, de00e1b | open |
+| Port registers near the mean clock arrival | 5% of the period | 92.0 ps from the clk_core mean at SS (bar 46.9) | S2.10, de00e1b | open |
+| Clock slew at registers, TT | 60 ps | 71.7 ps at 2 of 9,154 pins | S2.10, de00e1b | open |
+| Global-route overflow | 0 | 5,958 after 30 iterations (placed), 10,937 after 5 (clocked) | S2.6, S2.9 | open |
+| Routing and DRC | clean | 26,552 router markers, 6,808 shorts; 1,427 deck markers in 12 rules | S2.10, de00e1b | open |
+| LVS | clean | 487 shorts; opens, ports and wells pass | S2.10, de00e1b | open |
+| Static IR drop per rail | at most 3% | 7.80% VDD, 7.63% VSS at 134.1 mW | S2.10, de00e1b | open |
+| Starting utilization | 46% | 45.95% | S2.10, de00e1b | met |
+| SLVT share of cells | at most 35% | 0.10% of 62,257 cells | S2.10, de00e1b (`make own-checks`) | met |
+| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 11.44%, M7 24.10% | S2.6, 0cde028 | met |
+| No shape above M7 | none | none of 950,161 shapes, 38 layers | S2.10, de00e1b (`make own-checks`) | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S2.10, de00e1b (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL, synthesized and final netlist pass, 9 proven forces on each netlist | S2.10 final files, c8b0cdf (`make own-checks`) | met |
 | Merge decision | one cycle | 1 cycle a decision | S1.2, 1bbacb2 (`make check-latency`) | met |
 | Node latency, no contention | at most 30 cycles | 28 cycles | S1.2, 1bbacb2 (`make check-latency`) | met |
-| Throughput, node_interval_ratio | at most 1.05 | 1.026 (cycles_per_node 6.1554) | S1.2, 1bbacb2 | met |
-| Bench, coverage, mutants in signoff | pass | 12/12 runs, 99.8% lines, 99.2% branches, 29/30 and 19/20 mutants | S1.2, 1bbacb2 | pass |
-| Synthesized cells, planned about 48,000 | nearest 48,000 of sizes 3, 4, 6 | 49,371 at ROUND_STAGES 4 | S1.1, 1bbacb2 | met |
+| Throughput, node_interval_ratio | at most 1.05 | 1.026 (cycles_per_node 6.1554) | S2.10, de00e1b | met |
+| Bench, gatesim, coverage, mutants in signoff | pass | 12/12 runs, gatesim on both netlists, 99.8% lines, 99.2% branches, 29/30 and 19/20 mutants | S2.10, de00e1b | pass |
+| Equivalence, RTL match, structure, crossings, grid, power, corners, constraints | pass | pass; antenna is not applicable, since the kit has no antenna rules | S2.11, 4f4ef4e | pass |
+| Synthesized cells, planned about 48,000 | nearest 48,000 of sizes 3, 4, 6 | 49,362 at ROUND_STAGES 4; 62,257 placed | S2.10, de00e1b | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
@@ -52,8 +75,11 @@ The flow and checks use the tools of the machine image, read in place:
 
 - `signoff` (the project's sign-off command; only its SIGNOFF PASS signs the
   design off)
-- Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout
-- Python 3 (standard library only), GNU make, Tcl
+- Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and
+  its Python module
+- z3 (the SMT solver program, Debian package `z3`), for the netlist run of
+  the four-state reset check
+- Python 3 (standard library and the klayout module), GNU make, Tcl
 - The ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
 
 ## Test command
@@ -65,11 +91,17 @@ make ci
 It runs the stack QA test, the model's self-test, a check that the committed
 cases equal the generator's output, the ring's unit bench, `signoff run
 --only lock,design,bench,coverage,mutants`, the flow through detailed
-placement, the floorplan and scan target check on the placed database and
-`signoff run --early` on it, and prints `N passed, N failed`.
+placement, a check that the committed feed points equal the grid's, the
+floorplan and scan target check on the placed database, the own checks on
+bad inputs (`make check-own-faults`) and `signoff run --early` on the placed
+database, and prints `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make groute`,
-`make check-reset`, `make check-latency`, `make check-scan`.
+`make finish` runs the flow to the final database, netlist and GDS, and
+`make signoff` runs the whole signoff configuration in both modes and then
+every own check on the final files. Other targets: `make synth`, `make
+floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make
+eco`, `make own-checks`, `make check-reset`, `make check-latency`, `make
+check-scan`.
 
 ## Layout of the repository
 
