@@ -229,3 +229,20 @@ final files gave the same figures and the verdict::
 
 so every miss stands in signoff/pending. The check record compared the run
 with runs/signoff.csv and passed.
+
+make signoff again (S2.12)
+==========================
+
+``make signoff`` at commit ce415a3, on the same final files, ended with
+exit status 0 (runs/excerpts/s2_12_own_checks.txt and
+s2_12_signoff_verdicts.txt)::
+
+    floorplan      PASS  check_floorplan: all passed
+    vt-share       PASS  vt_share: PASS SLVT 0.10% of 62257 logic cells
+    gds-layers     PASS  gds_layers: PASS build/mpv/final.gds: 950161 shapes on 38 mapped layers, none above M7
+    scan           PASS  scan_shift: PASS 16 chains shift 9150 flops with the expected delay and inversion
+    reset          PASS  reset_4state rtl: PASS no unknown control output after reset, batches checked
+    reset-netlist  PASS  reset_4state final: PASS no unknown control output after reset, batches checked
+    latency        PASS  latency_probe: PASS merge decision every 1 cycle, node latency 28 cycles (limit 30)
+    signoff        SIGNOFF OPEN mpv (not signed off): 22 passed; open: routing, ir, drc, lvs,
+                   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

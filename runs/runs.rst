@@ -33,6 +33,7 @@ S2.8   0cde028  droute     stopped                 n/a            n/a     8,069 
 S2.9   de00e1b  droute     -182.1 / -121.9         -21,057        -128.9  10,937    26,912  n/a        n/a         n/a     008_first_full_pass.rst
 S2.10  de00e1b  signoff    -182.1 (func SS)        -22,450        -126.8  n/a       26,552  7.80%      9,520       62,257  008_first_full_pass.rst
 S2.11  4f4ef4e  signoff    -182.1 (func SS)        -22,450        -126.8  n/a       26,552  7.80%      9,520       62,257  008_first_full_pass.rst
+S2.12  ce415a3  signoff    -182.1 (func SS)        -22,450        -126.8  n/a       26,552  7.80%      9,520       62,257  008_first_full_pass.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow

@@ -21,7 +21,8 @@ design of run S1.5 is in doc/mpv_placed.png.
 
 **Status: not signed off (SIGNOFF OPEN).** The full-size design has been
 taken through the whole flow to a GDS once, and `make signoff` has run end
-to end in both modes (run S2.10). That first pass stopped the detailed
+to end in both modes (runs S2.10 and S2.12; in S2.12, commit ce415a3, it
+ended SIGNOFF OPEN with every own check passing). That first pass stopped the detailed
 router after two passes, so the layout is complete but not clean. In the
 second signoff run on the same files (S2.11, commit 4f4ef4e) 22 checks pass,
 among them bench, gatesim, coverage, mutants, equivalence, structure,
