@@ -523,10 +523,17 @@ queues. The first arrangement had the root table under node queue 1 against
 the south edge, which closed that band and left 110,841 overflow at global
 route (run S1.6).
 
-The placer puts part of the ring in the band under the node queues, so its
-stage-to-stage hops cross the column at x 160 to 183 um, under and over node
-queue 1. The global-route overflow that is left (5,958 after 30 iterations,
-run S2.6) lies in that column.
+Left free, the placer put part of the ring in the band under the node
+queues, so that its stage-to-stage hops crossed the column at x 160 to
+183 um, under and over node queue 1, where only M6 runs east-west across a
+macro; the overflow of run S2.6 (5,958 after 30 iterations) lay in that
+column. Global placement therefore holds the ring, with its combinational
+cone, east of the macros (x 185.5 to 272.2 um, two rows clear of the north
+and south edges), and select and merge in the band under the node queues,
+between the queues' pin channels and the ring, so that the absorb bus runs
+under the macros. The regions serve global placement only and are removed
+before repair and the clock tree, which must place buffers beside the
+cells they serve (runs S3.1 to S3.12).
 
 11. Power grid and IR drop
 ==========================
@@ -539,6 +546,11 @@ The grid has M1 and M2 followpin rails and VDD and VSS straps on M6
 on M3 to M6, and each macro's M4 power pins join the M7 straps over it. M7
 carries the current to the feeds. M6 only spreads it sideways, and it also
 carries the bus and the ring's horizontal wires, so its straps stay sparse.
+Over a node queue, the sibling FIFO and the root table only one M4 stripe in
+four per net is stacked to each M7 strap (28 stacks per strap and net on a
+tall macro): every stack leaves a pad on M6, the only horizontal layer
+across a macro, and one at each stripe closed about a third of its tracks
+there (run S3.11).
 
 Straps take at most 25% of the tracks of each of M6 and M7 over the die,
 counting strap width, spacing and the via pads that the stacks leave under
@@ -633,13 +645,17 @@ same feed points as power sources.
 
 Each clock has one tree from its port, built by the tree builder with BUFx12
 and clock wires estimated on M5. An SRAM clock pin loads 25 fF, as much as
-about 50 flop clock pins, so each gets its own BUFx24 beside the pin, balanced
-into the register tree, to meet the 60 ps clock slew limit. The clk_noc tree
-spans the die from west to east, and both bus stages are port registers that
-must sit near its mean arrival. Trees built per region of the die, tried
-first, spread the register arrivals over 147 ps, against 107 ps for one tree
-(run S2.7). The balancing of the SRAM branches is still uneven (up to 136 ps
-after the register mean at the slow corner) and is repaired for hold.
+about 50 flop clock pins, so each gets its own BUFx24 beside the pin, to meet
+the 60 ps clock slew limit. The tree builder balanced such branches
+unevenly (up to 136 ps after the register mean, run S2.7), so the SRAM
+clock pins leave clk_core while the tree is built, and each BUFx24 is then
+hung on the tree net, within 30 um if there is one, whose arrival plus the
+buffer's delay lands nearest 10 ps ahead of the register mean at the slow
+corner; the SRAM inputs need 50 ps of hold at every corner. Long clock
+wires then get repeaters. The clk_noc tree spans the die from west to east,
+and both bus stages are port registers that must sit near its mean
+arrival. Trees built per region of the die, tried first, spread the
+register arrivals over 147 ps, against 107 ps for one tree (run S2.7).
 
 Each round stage has a clock gate on its 1,600 state bits, enabled when a valid
 job enters that stage. Each datapath bank has one too: the skid buffer data,

@@ -114,9 +114,9 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 # Routing
 # ----------------------------------------------------------------------------
 
-# The first pass to the GDS runs five congestion iterations of global
-# route and stops the detailed router after its passes 0 and 1, so that the
-# whole sign-off can run on it. An empty DROUTE_END_ITER lets the router run
-# until it converges.
-export GROUTE_ITERATIONS      ?= 5
-export DROUTE_END_ITER        ?= 1
+# Global route on the clocked design runs up to 30 congestion iterations
+# (it stops early once the overflow is gone), and the detailed router runs
+# until it converges (an empty DROUTE_END_ITER). The first pass to the GDS
+# (runs S2.9 and S2.10) stopped after 5 and after passes 0 and 1.
+export GROUTE_ITERATIONS      ?= 30
+export DROUTE_END_ITER        ?=

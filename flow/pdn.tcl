@@ -111,6 +111,62 @@ pdngen -dont_add_pins
 pdngen -reset
 
 # ----------------------------------------------------------------------------
+# Macro stacks
+# ----------------------------------------------------------------------------
+
+# pdngen stacks vias from every M4 supply stripe of a macro (pitch 0.768 um
+# per net) to every M7 strap above it. Each stack leaves a pad on M6, the
+# only horizontal layer across a macro, so over node queue 1 the 438 pads
+# closed about a third of the M6 tracks that the ring's and the digest's
+# east-west nets need, and the detailed router left its markers there (run
+# S2.10). One stack in four per net and strap is kept: 28 per strap and net
+# on a tall macro, for a macro current of about 6 mA. The index queues keep
+# all of theirs, since they stand in the corners, away from the crossings.
+set stack_keep 4
+set removed    0
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set shapes {}
+    set heights [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] < [$macro_box xMin] || [$box xMax] > [$macro_box xMax]
+            || [$box yMin] < [$macro_box yMin] || [$box yMax] > [$macro_box yMax]} {
+          continue
+        }
+        if {![$box isVia] && [[$box getTechLayer] getName] ni {M5 M6}} {
+          continue
+        }
+        # A stack's vias and pads share the height of their M4 stripe
+        set height [expr {round(([$box yMin] + [$box yMax]) / 100.0)}]
+        lappend shapes $box $height
+        dict set heights $height 1
+      }
+    }
+    set kept [dict create]
+    set index 0
+    foreach height [lsort -integer [dict keys $heights]] {
+      if {$index % $stack_keep == 0} {
+        dict set kept $height 1
+      }
+      incr index
+    }
+    foreach {box height} $shapes {
+      if {![dict exists $kept $height]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+    puts "grid: [$inst getName] $net_name keeps [dict size $kept] of [dict size $heights] stack heights"
+  }
+}
+puts "grid: $removed macro stack shapes removed"
+
+# ----------------------------------------------------------------------------
 # M6 straps
 # ----------------------------------------------------------------------------
 

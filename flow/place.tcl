@@ -54,6 +54,44 @@ fence bus_stage1 {u_passthru.bus_stage1*} [expr {$west_edge + [dbu 2.16]}] [expr
 fence bus_stage2 {u_passthru.bus_stage2*} [expr {[$core xMax] - $fence_width}] [$core xMax]
 
 # ----------------------------------------------------------------------------
+# Ring and absorb regions, for global placement only
+# ----------------------------------------------------------------------------
+
+# Left free, the placer put ring stages 0 and 3 under the node queues and
+# stages 1 and 2 east of them, so that the ring's 1,600-bit hops crossed node
+# queue 1's column, where only M6 runs across a macro, and global route
+# overflowed there (runs S2.6 and S3.1). The ring is therefore held east of
+# the macros, over the core's full height less two rows of margin for the
+# port buffers at the north and south pins, and west of the bus stage 2
+# fence. Select and merge, which feed the ring from the node queues and the
+# sibling FIFO, are held in the band under the node queues, between the
+# queues' pin channels and the ring. Both regions hold about 55% and 11% of
+# their area in cells; the placer raises its target density in the ring
+# (GPL-0302). They serve global placement only and are removed after it, so
+# that clock, repair and hold buffers may go beside the cells they serve.
+source flow/regions.tcl
+
+set east_macro  0
+set node_row_y0 [$core yMax]
+set node_row_x0 [$core xMax]
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  set east_macro [expr {max($east_macro, [$box xMax])}]
+  if {[string match u_node_q* [$inst getName]]} {
+    set node_row_y0 [expr {min($node_row_y0, [$box yMin])}]
+    set node_row_x0 [expr {min($node_row_x0, [$box xMin])}]
+  }
+}
+set margin  2.16
+set ring_x0 [expr {[um $east_macro] + $margin}]
+set ring_x1 [expr {[um [expr {[$core xMax] - $fence_width}]] - $margin}]
+set band_y0 [expr {[um [$core yMin]] + $margin}]
+set band_y1 [expr {[um [$core yMax]] - $margin}]
+cone_region ring {u_ring.*} [list $ring_x0 $band_y0 $ring_x1 $band_y1]
+cone_region absorb {u_select.* u_merge.*} \
+  [list [expr {[um $node_row_x0] + 1.43}] $band_y0 [um $east_macro] [expr {[um $node_row_y0] - 1.296}]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -68,6 +106,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # (GPL-0307) with the bus stage fences in place.
 global_placement -skip_io -timing_driven -routability_driven \
   -density 0.45 -pad_left 1 -pad_right 1
+
+foreach name {ring absorb} {
+  set group  [$block findGroup $name]
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 report_clock_slack 3_1_gpl

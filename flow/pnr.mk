@@ -73,7 +73,7 @@ check-feeds: $(REPORT_DIR)/power_sources.toml
 # Placement
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/3_1_gpl.sha: $(STAMP_DIR)/2_3_pdn.sha flow/place.tcl FORCE
+$(STAMP_DIR)/3_1_gpl.sha: $(STAMP_DIR)/2_3_pdn.sha flow/place.tcl flow/regions.tcl FORCE
 	$(call update_stamp)
 
 $(BUILD_DIR)/3_1_gpl.odb: $(STAMP_DIR)/3_1_gpl.sha $(BUILD_DIR)/2_3_pdn.odb

@@ -19,10 +19,14 @@ set_routing_layers \
 
 # M2 and M3 carry the cells' pin escapes and are derated most. Above them
 # the grid's straps and via pads are already blockages to the router, so
-# M4 to M7 keep a small margin only.
+# M4 to M7 keep a small margin only. M6 holds no cell or macro pin and is
+# the only layer that runs east-west across the macros, so it keeps the
+# least (the macro stacks under it are thinned in the grid stage).
 set_global_routing_layer_adjustment M2    0.5
 set_global_routing_layer_adjustment M3    0.3
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6    0.05
+set_global_routing_layer_adjustment M7    0.15
 
 # Each extra congestion iteration takes three to four minutes here, and
 # iterations past ten gain little. What overflow is left is handed to the
