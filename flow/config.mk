@@ -115,8 +115,10 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 # ----------------------------------------------------------------------------
 
 # Global route on the clocked design runs up to 30 congestion iterations
-# (it stops early once the overflow is gone), and the detailed router runs
-# until it converges (an empty DROUTE_END_ITER). The first pass to the GDS
-# (runs S2.9 and S2.10) stopped after 5 and after passes 0 and 1.
+# (it stops early once the overflow is gone). The detailed router stops
+# after its passes 0 to 2 (DROUTE_END_ITER 2), which made the layout of run
+# S3.20; at about 11 minutes a pass and 19,401 violations left after pass 2
+# it does not converge within a session. An empty DROUTE_END_ITER lets it
+# run until it converges.
 export GROUTE_ITERATIONS      ?= 30
-export DROUTE_END_ITER        ?=
+export DROUTE_END_ITER        ?= 2

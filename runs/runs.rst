@@ -34,6 +34,16 @@ S2.9   de00e1b  droute     -182.1 / -121.9         -21,057        -128.9  10,937
 S2.10  de00e1b  signoff    -182.1 (func SS)        -22,450        -126.8  n/a       26,552  7.80%      9,520       62,257  008_first_full_pass.rst
 S2.11  4f4ef4e  signoff    -182.1 (func SS)        -22,450        -126.8  n/a       26,552  7.80%      9,520       62,257  008_first_full_pass.rst
 S2.12  ce415a3  signoff    -182.1 (func SS)        -22,450        -126.8  n/a       26,552  7.80%      9,520       62,257  008_first_full_pass.rst
+S3.1   9c8f48a  groute     0.0 / 0.0 (placed)      0.0            n/a     6,951     n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.5   9c8f48a  groute     0.0 / 0.0 (placed)      0.0            n/a     924       n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.6   9c8f48a  groute     0.0 / 0.0 (placed)      0.0            n/a     569       n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.9   9c8f48a  groute     0.0 / 0.0 (placed)      0.0            n/a     1,163     n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.11  9c8f48a  groute     0.0 / 0.0 (placed)      0.0            n/a     201       n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.15  9c8f48a  cts        +3.9 / +94.4            0.0            +6.1    n/a       n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.16  87e235e  groute     0.0 / 0.0 (placed)      0.0            n/a     181       n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.17  87e235e  cts        +0.8 / +103.5           0.0            +7.6    246       n/a     n/a        n/a         n/a     009_ring_region.rst
+S3.20  87e235e  droute     -390.1 / -175.8         -118,590       -50.9   246       19,401  n/a        n/a         n/a     009_ring_region.rst
+S3.21  87e235e  signoff    -390.1 (func SS)        -119,900       -51.1   n/a       18,948  7.06%      9,107       57,489  009_ring_region.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -47,3 +57,13 @@ which gives signoff's placed cell area and count (no fill, taps or end
 caps). IR marked est is the own estimate with 35 mW of logic; S2.10 is
 signoff's drop at the workload's power. S2.9 timing is from the finish
 stage's own extraction; S2.10 TNS is signoff's total over setup endpoints.
+
+S3.1 to S3.15 are trials of placement, grid and tree variants run outside
+the repository on the databases of the flow of commit 9c8f48a
+(runs/009); what they decided is in the flow of commit 87e235e, which made
+S3.16 (global route of the placed design, 30 iterations) and S3.17 (the
+tree and post-tree repair at placement parasitics; its overflow is the
+global route of the clocked design, 30 iterations). S3.15 and S3.17 hold
+is the fast-corner WNS of clk_core after the post-tree repair. S3.20 timing is from the finish stage's own
+extraction (make finish DROUTE_END_ITER=2); S3.21 is the whole signoff run
+on its files, with signoff's total over setup endpoints.

@@ -12,25 +12,24 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of run S2.9 (flow of commit de00e1b),
+The picture is the routed design of run S3.20 (flow of commit 87e235e),
 written by `flow/finish.tcl`: node queues upright against the north edge,
 the root table north of the sibling FIFO, the sibling FIFO against the south
-edge, index queues in the west corners, the permutation ring in the east
-100 um and in the band under the node queues, M7 straps in pink. The placed
-design of run S1.5 is in doc/mpv_placed.png.
+edge, index queues in the west corners, the permutation ring held east of
+the macros during global placement, select and merge in the band under the
+node queues, M7 straps in pink. The congestion map of the placed design's
+global route (run S3.16) is in doc/mpv_congestion.png, and the placed design
+of run S1.5 in doc/mpv_placed.png.
 
-**Status: not signed off (SIGNOFF OPEN).** The full-size design has been
-taken through the whole flow to a GDS once, and `make signoff` has run end
-to end in both modes (runs S2.10 and S2.12; in S2.12, commit ce415a3, it
-ended SIGNOFF OPEN with every own check passing). That first pass stopped the detailed
-router after two passes, so the layout is complete but not clean. In the
-second signoff run on the same files (S2.11, commit 4f4ef4e) 22 checks pass,
-among them bench, gatesim, coverage, mutants, equivalence, structure,
-crossings, power, grid and the constraint checks; routing, DRC, LVS, slack,
-clocks, electrical and IR are open, each listed in signoff/pending with its
-figure. The first run's verdict was FAIL only because the pending list of
-the placement milestone still named twelve checks that now pass. Global
-route still overflows.
+**Status: not signed off (SIGNOFF OPEN).** The full-size design goes through
+the whole flow to a GDS, and `make signoff` runs end to end in both modes.
+In the latest run (S3.21, flow of commit 87e235e) it ended SIGNOFF OPEN:
+21 checks pass, among them bench, gatesim, coverage, mutants, equivalence,
+structure, crossings, power, grid, macros and the constraint checks; routing,
+DRC, LVS, slack, clocks, electrical and IR are open, each listed in
+signoff/pending with its figure. The detailed router is stopped after three
+passes (flow/config.mk), so the layout is complete but not clean. Global
+route of the placed design still overflows (181, against none).
 
 **RTL freeze.** The RTL is frozen at commit 1bbacb2 (ROUND_STAGES 4,
 49,362 synthesized cells). The outline that 46% starting utilization gives
@@ -41,32 +40,33 @@ reason from a report, a review or a failing test.
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst). S2.10 and S2.11 are the whole signoff runs
-on the final files of run S2.9, with the same figures.
+[runs/runs.rst](runs/runs.rst). S3.21 is the whole signoff run (`make
+signoff`) on the final files of run S3.20, which `make finish` wrote with
+the flow of commit 87e235e.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV | WNS >= 0 | -182.1 ps (645 endpoints) on the unfinished route; 0.0 ps placed | S2.10, de00e1b; S2.6, 0cde028 | open |
-| clk_noc setup at SS | WNS >= 0 | -121.9 ps (43 endpoints) in the finish stage's own extraction | S2.9, de00e1b | open |
-| Hold at SS, TT and FF, both modes | 0 | -126.8 ps at FF (1,229 endpoints) | S2.10, de00e1b | open |
-| Port registers near the mean clock arrival | 5% of the period | 92.0 ps from the clk_core mean at SS (bar 46.9) | S2.10, de00e1b | open |
-| Clock slew at registers, TT | 60 ps | 71.7 ps at 2 of 9,154 pins | S2.10, de00e1b | open |
-| Global-route overflow | 0 | 5,958 after 30 iterations (placed), 10,937 after 5 (clocked) | S2.6, S2.9 | open |
-| Routing and DRC | clean | 26,552 router markers, 6,808 shorts; 1,427 deck markers in 12 rules | S2.10, de00e1b | open |
-| LVS | clean | 487 shorts; opens, ports and wells pass | S2.10, de00e1b | open |
-| Static IR drop per rail | at most 3% | 7.80% VDD, 7.63% VSS at 134.1 mW | S2.10, de00e1b | open |
-| Starting utilization | 46% | 45.95% | S2.10, de00e1b | met |
-| SLVT share of cells | at most 35% | 0.10% of 62,257 cells | S2.10, de00e1b (`make own-checks`) | met |
-| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 11.44%, M7 24.10% | S2.6, 0cde028 | met |
-| No shape above M7 | none | none of 950,161 shapes, 38 layers | S2.10, de00e1b (`make own-checks`) | met |
+| clk_core setup at SS, 5% OCV | WNS >= 0 | -390.1 ps (1,207 endpoints) on the unfinished route; 0.0 ps placed, +0.8 ps after the tree | S3.21, 87e235e; S3.16, S3.17 | open |
+| clk_noc setup at SS | WNS >= 0 | -175.8 ps (19 endpoints) in the finish stage's own extraction; +103.5 ps after the tree | S3.20, 87e235e | open |
+| Hold at SS, TT and FF, both modes | 0 | -51.1 ps at FF (575 endpoints) | S3.21, 87e235e | open |
+| Port registers near the mean clock arrival | 5% of the period | 87.3 ps from the clk_core mean at SS (bar 46.9), 32 of 588 | S3.21, 87e235e | open |
+| Clock slew at registers, TT | 60 ps | 65.2 ps at 1 of 9,154 pins | S3.21, 87e235e | open |
+| Global-route overflow | 0 | 181 after 30 iterations (placed), 246 after 30 (clocked); 5,958 before | S3.16, S3.17, 87e235e; S2.6 | open |
+| Routing and DRC | clean | 18,948 router markers, 5,788 shorts; 1,933 deck markers in 19 rules | S3.21, 87e235e | open |
+| LVS | clean | 315 shorts; opens, ports and wells pass | S3.21, 87e235e | open |
+| Static IR drop per rail | at most 3% | 6.86% VDD, 7.06% VSS at 130.5 mW | S3.21, 87e235e | open |
+| Starting utilization | 46% | 45.95% | S3.21, 87e235e | met |
+| SLVT share of cells | at most 35% | 0.07% of 57,489 cells | S3.21, 87e235e (`make own-checks`) | met |
+| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 11.37%, M7 23.15% | S3.16, 87e235e | met |
+| No shape above M7 | none | none of 948,001 shapes, 38 layers | S3.21, 87e235e (`make own-checks`) | met |
 | Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S2.10, de00e1b (`make own-checks`) | met |
 | Four-state reset, no unknown control output | pass | RTL, synthesized and final netlist pass, 9 proven forces on each netlist | S2.10 final files, c8b0cdf (`make own-checks`) | met |
 | Merge decision | one cycle | 1 cycle a decision | S1.2, 1bbacb2 (`make check-latency`) | met |
 | Node latency, no contention | at most 30 cycles | 28 cycles | S1.2, 1bbacb2 (`make check-latency`) | met |
-| Throughput, node_interval_ratio | at most 1.05 | 1.026 (cycles_per_node 6.1554) | S2.10, de00e1b | met |
-| Bench, gatesim, coverage, mutants in signoff | pass | 12/12 runs, gatesim on both netlists, 99.8% lines, 99.2% branches, 29/30 and 19/20 mutants | S2.10, de00e1b | pass |
-| Equivalence, RTL match, structure, crossings, grid, power, corners, constraints | pass | pass; antenna is not applicable, since the kit has no antenna rules | S2.11, 4f4ef4e | pass |
-| Synthesized cells, planned about 48,000 | nearest 48,000 of sizes 3, 4, 6 | 49,362 at ROUND_STAGES 4; 62,257 placed | S2.10, de00e1b | met |
+| Throughput, node_interval_ratio | at most 1.05 | 1.026 (cycles_per_node 6.1554) | S3.21, 87e235e | met |
+| Bench, gatesim, coverage, mutants in signoff | pass | 12/12 runs, gatesim on both netlists, 99.8% lines, 99.2% branches, 29/30 and 19/20 mutants | S3.21, 87e235e | pass |
+| Equivalence, RTL match, structure, crossings, grid, power, corners, constraints | pass | pass; antenna is not applicable, since the kit has no antenna rules | S3.21, 87e235e | pass |
+| Synthesized cells, planned about 48,000 | nearest 48,000 of sizes 3, 4, 6 | 49,362 at ROUND_STAGES 4; 57,489 placed | S3.21, 87e235e | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
