@@ -59,8 +59,8 @@ the flow of commit 87e235e.
 | SLVT share of cells | at most 35% | 0.07% of 57,489 cells | S3.21, 87e235e (`make own-checks`) | met |
 | Power straps, share of tracks | at most 25% each of M6 and M7 | M6 11.37%, M7 23.15% | S3.16, 87e235e | met |
 | No shape above M7 | none | none of 948,001 shapes, 38 layers | S3.21, 87e235e (`make own-checks`) | met |
-| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S2.10, de00e1b (`make own-checks`) | met |
-| Four-state reset, no unknown control output | pass | RTL, synthesized and final netlist pass, 9 proven forces on each netlist | S2.10 final files, c8b0cdf (`make own-checks`) | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S3.21, 87e235e (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL and final netlist pass, 9 proven forces on the final netlist | S3.21, 87e235e (`make own-checks`) | met |
 | Merge decision | one cycle | 1 cycle a decision | S1.2, 1bbacb2 (`make check-latency`) | met |
 | Node latency, no contention | at most 30 cycles | 28 cycles | S1.2, 1bbacb2 (`make check-latency`) | met |
 | Throughput, node_interval_ratio | at most 1.05 | 1.026 (cycles_per_node 6.1554) | S3.21, 87e235e | met |
