@@ -237,11 +237,26 @@ The port registers that miss the 46.9 ps bar are early ones (result
 registers at -87 ps); the tree's trial S3.15 had kept them within it
 before repair_clock_nets moved the mean.
 
+Global route with five iterations (S3.22)
+=========================================
+
+The committed global-route script on the same clocked database with
+GROUTE_ITERATIONS=5 (build/s3/G5, 8 minutes at 8 threads) left more
+overflow and far less timing damage::
+
+    iterations  overflow  clk_core setup    clk_core hold   clk_noc setup
+    30 (S3.17)  246       -374.2 ps (1019)  -48.1 ps (378)  -168.8 ps (18)
+    5  (S3.22)  557       -124.4 ps (431)   -18.1 ps (726)  +104.0 ps (0)
+
+So about 250 ps of the route's setup miss comes from the late congestion
+iterations, which detour nets to clear the last few hundred overflows. The
+flow keeps 30 (it made the layout of S3.20); S3.22 was not routed further.
+
 Next
 ====
 
-* Global route of the clocked design: fewer late detours (the 30
-  iterations cost the timing that S2.9 did not lose at 5), then the
+* Global route of the clocked design: fewer late detours (S3.22: five
+  iterations lose 250 ps less setup for 311 more overflow), then the
   routed ECO stage (flow/eco.tcl) for setup and hold on real parasitics.
 * The digest's crossing of node queue 1 high: its write-data pins lie in
   the upper half of the macro; a way up the pin channel from the band, or

@@ -44,6 +44,7 @@ S3.16  87e235e  groute     0.0 / 0.0 (placed)      0.0            n/a     181   
 S3.17  87e235e  cts        +0.8 / +103.5           0.0            +7.6    246       n/a     n/a        n/a         n/a     009_ring_region.rst
 S3.20  87e235e  droute     -390.1 / -175.8         -118,590       -50.9   246       19,401  n/a        n/a         n/a     009_ring_region.rst
 S3.21  87e235e  signoff    -390.1 (func SS)        -119,900       -51.1   n/a       18,948  7.06%      9,107       57,489  009_ring_region.rst
+S3.22  ce2c1ad  groute     -124.4 / +104.0         -18,038        -18.1   557       n/a     n/a        n/a         n/a     009_ring_region.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -66,4 +67,6 @@ tree and post-tree repair at placement parasitics; its overflow is the
 global route of the clocked design, 30 iterations). S3.15 and S3.17 hold
 is the fast-corner WNS of clk_core after the post-tree repair. S3.20 timing is from the finish stage's own
 extraction (make finish DROUTE_END_ITER=2); S3.21 is the whole signoff run
-on its files, with signoff's total over setup endpoints.
+on its files, with signoff's total over setup endpoints. S3.22 is the global route of
+S3.17's clocked database with five congestion iterations, timed with
+global-route parasitics.
