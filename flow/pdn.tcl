@@ -98,9 +98,18 @@ foreach span $spans {
 }
 close $channel
 
-# pdngen's default V6 arrays put cuts 34 nm apart where the deck wants 45
+# pdngen's default V6 arrays put cuts 34 nm apart where the deck wants 45.
+# Each rail joins each M7 strap of its net through a stack of vias, one
+# every 0.54 um along the strap. With the full strap width of cuts (seven)
+# every pad of the stack was about 0.5 um wide, so that under each strap the
+# stacks closed about 14 M3 and 10 M5 tracks along its whole length: 28% of
+# the vertical tracks in the ring, where the straps stand 3.6 um apart, and
+# global route overflowed where the ring's vertical nets then crossed onto
+# the free M5 over node queue 1 (run S3.16). Two cuts a level make the pads
+# about 0.1 um wide. A rail stack carries at most about 40 uA, so the added
+# via resistance (about 20 ohm a stack) costs under 1 mV.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 
 # Each macro's M4 supply stripes join the core's M7 straps above it
 define_pdn_grid -name macros -macro -voltage_domains CORE \
