@@ -552,6 +552,16 @@ tall macro): every stack leaves a pad on M6, the only horizontal layer
 across a macro, and one at each stripe closed about a third of its tracks
 there (run S3.11).
 
+Each level of a rail's stack has at most two cuts (0.078 um apart), so
+that its pads on M3 and M5 are about 0.1 um wide. With a cut array the
+strap's full width, the pads (about 0.5 um, one every 0.54 um along the
+strap) closed the vertical M3 and M5 tracks under every strap, 28% of them
+under the ring's 3.6 um pitch, and global route overflowed where the
+ring's vertical nets then fled onto M5 over node queue 1 (runs S3.16 and
+S4.1 to S4.3). A stack carries at most about 40 uA, so the two-cut levels
+add about a millivolt: the grid's own estimate on the placed design reads
+4.25% with two cuts and 4.16% with four (run S4.3 and trial S4.6).
+
 Straps take at most 25% of the tracks of each of M6 and M7 over the die,
 counting strap width, spacing and the via pads that the stacks leave under
 every M7 strap. M7 wires may be at most 0.544 um wide and need 0.072 um to

@@ -45,6 +45,14 @@ S3.17  87e235e  cts        +0.8 / +103.5           0.0            +7.6    246   
 S3.20  87e235e  droute     -390.1 / -175.8         -118,590       -50.9   246       19,401  n/a        n/a         n/a     009_ring_region.rst
 S3.21  87e235e  signoff    -390.1 (func SS)        -119,900       -51.1   n/a       18,948  7.06%      9,107       57,489  009_ring_region.rst
 S3.22  ce2c1ad  groute     -124.4 / +104.0         -18,038        -18.1   557       n/a     n/a        n/a         n/a     009_ring_region.rst
+S4.1   d5d96f6  groute     n/a                     n/a            n/a     0         n/a     n/a        n/a         n/a     010_rail_stacks.rst
+S4.2   d5d96f6  groute     n/a                     n/a            n/a     2         n/a     n/a        n/a         n/a     010_rail_stacks.rst
+S4.3   13b1b01  groute     0.0 / 0.0 (placed)      0.0            n/a     0         n/a     4.25% est  n/a         n/a     010_rail_stacks.rst
+S4.4   13b1b01  groute     -92.3 / +43.5 (GR)      -5,768         -46.0   0         n/a     n/a        n/a         n/a     010_rail_stacks.rst
+S4.5   d5d96f6  groute     n/a                     n/a            n/a     3         n/a     n/a        n/a         n/a     010_rail_stacks.rst
+S4.6   d5d96f6  groute     n/a                     n/a            n/a     34        n/a     4.16% est  n/a         n/a     010_rail_stacks.rst
+S4.7   13b1b01  droute     -124.7 / +41.0          -18,383        -50.8   0         6,671   n/a        n/a         n/a     010_rail_stacks.rst
+S4.8   13b1b01  signoff    -124.7 (func SS)        -18,370        -58.7   n/a       6,330   7.26%      9,107       57,489  010_rail_stacks.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -70,3 +78,15 @@ extraction (make finish DROUTE_END_ITER=2); S3.21 is the whole signoff run
 on its files, with signoff's total over setup endpoints. S3.22 is the global route of
 S3.17's clocked database with five congestion iterations, timed with
 global-route parasitics.
+
+S4.1 and S4.2 are trials of the grid's rail stacks with ten congestion
+iterations, run outside the repository on the macro database of the flow
+of commit 87e235e (build/s4); S4.1 also lowered the M3 and M5 adjustments,
+which the flow does not keep; S4.5 and S4.6 took three and four cuts a
+level. S4.3 is the committed flow's global route of the placed design (30
+iterations allowed, no overflow from the 13th); its IR is the grid's own
+estimate with 35 mW of logic. S4.4 is the global route of the clocked
+design after post-tree repair, timed with global-route parasitics. S4.7 timing is from the finish stage's own extraction
+(make finish, DROUTE_END_ITER 2); S4.8 is the whole signoff run on its
+files, with signoff's total over setup endpoints and its worst hold over
+the three corners.
