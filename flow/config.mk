@@ -115,10 +115,10 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 # ----------------------------------------------------------------------------
 
 # Global route on the clocked design runs up to 30 congestion iterations
-# (it stops early once the overflow is gone). The detailed router stops
-# after its passes 0 to 2 (DROUTE_END_ITER 2), which made the layout of run
-# S3.20; at about 11 minutes a pass and 19,401 violations left after pass 2
-# it does not converge within a session. An empty DROUTE_END_ITER lets it
-# run until it converges.
+# (it stops early once the overflow is gone). The detailed router runs
+# until it converges (DROUTE_END_ITER empty): on the grid of commit 13b1b01
+# it reached no violation in its tenth pass, 46 minutes at 6 threads (trial
+# S4.9), where passes 0 to 2 had left 6,671 (run S4.7). A number stops it
+# after that many passes.
 export GROUTE_ITERATIONS      ?= 30
-export DROUTE_END_ITER        ?= 2
+export DROUTE_END_ITER        ?=

@@ -107,7 +107,7 @@ close $channel
 # global route overflowed where the ring's vertical nets then crossed onto
 # the free M5 over node queue 1 (run S3.16). Two cuts a level make the pads
 # about 0.1 um wide. A rail stack carries at most about 40 uA, so the added
-# via resistance (about 20 ohm a stack) costs about 1 mV (runs S4.3, S4.6).
+# via resistance (about 20 ohm a stack) costs under 1 mV.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 
