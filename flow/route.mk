@@ -65,7 +65,7 @@ $(BUILD_DIR)/6_2_droute.odb: $(STAMP_DIR)/6_droute.sha $(BUILD_DIR)/6_1_groute.o
 $(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_droute.sha flow/eco.tcl FORCE
 	$(call update_stamp)
 
-$(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb
+$(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/final.spef
 	$(call run_route_stage,flow/eco.tcl,6_4_eco)
 
 # ----------------------------------------------------------------------------
@@ -75,7 +75,7 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb
 $(STAMP_DIR)/6_3_final.sha: $(STAMP_DIR)/6_droute.sha flow/finish.tcl FORCE
 	$(call update_stamp)
 
-$(BUILD_DIR)/6_3_fill.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: \
+$(BUILD_DIR)/6_3_fill.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
     $(STAMP_DIR)/6_3_final.sha $(BUILD_DIR)/6_2_droute.odb
 	$(call run_route_stage,flow/finish.tcl,6_3_final)
 

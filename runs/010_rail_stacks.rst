@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 =====================================================
-Runs S4.1 to S4.6: the last global-route overflow
+Runs S4.1 to S4.14: the last overflow and a clean route
 =====================================================
 
 Diagnosis
@@ -178,5 +178,81 @@ What is left:
   ingress skid registers late at TT and FF.
 * DRC: the markers gather at x 188 to 232 um, y 48 to 58 um, where the
   absorb bus from the band under the node queues enters the ring.
-* The detailed router stops after pass 2; a run to convergence on the
-  S4.4 global route was started beside the flow (build/s4/DRfull).
+* The detailed router stopped after pass 2 (S4.9 below).
+
+Detailed route to convergence (S4.9)
+====================================
+
+The committed detailed-route script with DROUTE_END_ITER empty, on the
+clocked global route of S4.4 (build/s4/DRfull, 6 threads), converged::
+
+    pass        0       1      2     3    4    5    6    7    8    9
+    violations  26,992  7,196  6,671  496  40   20   11   10   10   0
+
+in 46 minutes. Passes 0 to 2 gave the same counts as the 8-thread run of
+S4.7; the router's third pass, with its changed costs, took 6,671 to 496.
+Its finish stage read clk_core setup -127.7 ps (476 endpoints), hold
+-50.7 ps at FF, clk_noc +41.7 and -4.3 ps, and the same clock figures as
+S4.7 (compare clock leaf buffers at 163.7 ps of slew). The flow now lets
+the router run until it converges (commit 253185f).
+
+Committed route to convergence and sign-off (S4.10, S4.11, S4.13)
+=================================================================
+
+``make finish`` with the flow of commit 253185f (8 threads) reran only the
+detailed route and the finish stage, and gave the same pass counts as
+S4.9, ending with no violation after the tenth pass (35 minutes), and the
+same finish-stage timing: clk_core setup -127.7 ps (476 endpoints), hold
+-50.7 ps at FF; clk_noc +41.7 and -4.3 ps
+(runs/excerpts/s4_10_route_final.txt).
+
+``make signoff SIGNOFF_ARGS=--record`` on those files (S4.11) found
+routing, drc and lvs clean, and so ended SIGNOFF FAIL on the three pending
+rows that no longer had a miss under them; every own check passed
+(runs/excerpts/s4_11_own_checks.txt). With the three rows removed, the
+whole signoff run again (S4.13, ``signoff run signoff/mpv.toml --record``
+into build/signoff/mpv2, 6 threads) ended SIGNOFF OPEN
+(runs/excerpts/s4_13_signoff_verdicts.txt):
+
+==========  ===================================  ===================================
+Check       S4.8 (three router passes)           S4.13 (router to convergence)
+==========  ===================================  ===================================
+routing     6,330 markers, 1,163 shorts          pass
+drc         1,160 markers, 18 rules              pass on the deck's sample windows
+lvs         160 shorts                           pass
+slack       setup -124.7 ps, hold -58.7 ps       setup -127.7 ps, hold -57.8 ps
+clocks      port registers 73.3 ps, slew 80.2    port registers 74.2 ps, slew 80.2
+electrical  663 slew misses                      671 slew misses
+ir          7.08% VDD, 7.26% VSS                 7.08% VDD, 7.25% VSS
+==========  ===================================  ===================================
+
+signoff's drc runs the KLayout deck on a fifth of the die's 10 um windows
+(87 of 435), drawn by a seed; runs with other seeds are in S4.14.
+
+Routed timing repair, trial S4.12
+=================================
+
+flow/eco.tcl (the trial stage beside the chain, ``make eco``) on the
+converged route of S4.9 (build/s4/DRfull, 6 threads). It now reads the
+finish stage's SPEF, since an extraction in its own session would drop the
+router's patches before the database is written; it locks every unchanged
+cell around legalization and routes again the nets of new, resized and
+moved cells; it extracts and reports after writing its database. Three
+attempts:
+
+* The repair met setup and hold in the resizer's estimate: setup -127.7
+  ps (476 endpoints) to +0.2 ps with 75 cells resized (19 up, 56 to a
+  faster threshold voltage); hold -50.7 ps to +5.0 ps with 136 hold
+  buffers. 630 cells changed and 1,211 nets lost their wires. The detailed
+  route then stopped in pass 0 with DRT-1231: the scan-enable pin of
+  u_ring.g_stage[0].state_q[1307], a register that the repair had
+  resized, had no access point among the kept wires.
+* The same with one site of padding for the legalized cells stopped at the
+  same pin.
+* With every register kept from resizing, the hold repair stopped with
+  RSZ-3009 (insert_buffer failed on a hold buffer's output).
+
+The committed stage keeps the first form (the padding and the register
+guard are taken out again). Next: destroy the wires of the nets near each
+resized cell as well, or let the repair resize only combinational cells
+without breaking the hold repair.

@@ -53,6 +53,11 @@ S4.5   d5d96f6  groute     n/a                     n/a            n/a     3     
 S4.6   d5d96f6  groute     n/a                     n/a            n/a     34        n/a     4.16% est  n/a         n/a     010_rail_stacks.rst
 S4.7   13b1b01  droute     -124.7 / +41.0          -18,383        -50.8   0         6,671   n/a        n/a         n/a     010_rail_stacks.rst
 S4.8   13b1b01  signoff    -124.7 (func SS)        -18,370        -58.7   n/a       6,330   7.26%      9,107       57,489  010_rail_stacks.rst
+S4.9   253185f  droute     -127.7 / +41.7          -19,065        -50.7   0         0       n/a        n/a         n/a     010_rail_stacks.rst
+S4.10  253185f  droute     -127.7 / +41.7          -19,065        -50.7   0         0       n/a        n/a         n/a     010_rail_stacks.rst
+S4.11  253185f  signoff    -127.7 (func SS)        -19,050        -57.8   n/a       0       7.25%      9,107       57,489  010_rail_stacks.rst
+S4.12  253185f  eco        +0.2 / hold +5.0 (est)  n/a            n/a     n/a       n/a     n/a        n/a         n/a     010_rail_stacks.rst
+S4.13  253185f  signoff    -127.7 (func SS)        -19,050        -57.8   n/a       0       7.25%      9,107       57,489  010_rail_stacks.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -90,3 +95,13 @@ design after post-tree repair, timed with global-route parasitics. S4.7 timing i
 (make finish, DROUTE_END_ITER 2); S4.8 is the whole signoff run on its
 files, with signoff's total over setup endpoints and its worst hold over
 the three corners.
+
+S4.9 is the committed detailed-route script run to convergence on S4.4's
+global route outside the flow (build/s4, 6 threads, DROUTE_END_ITER
+empty), with the finish stage's timing; S4.10 is the committed flow of
+253185f (make finish, 8 threads), which gave the same figures. S4.11 is
+make signoff on S4.10's files: routing, drc and lvs clean, verdict FAIL on
+their three stale pending rows; S4.13 is the whole signoff run again after
+those rows were removed (SIGNOFF OPEN). S4.12 is a trial of the routed ECO
+stage on S4.9's route: the resizer's estimate after repair, stopped in its
+detailed route (runs/010).

@@ -6,12 +6,12 @@ mpv,core_area_um2,39422
 mpv,die_area_um2,41264.9
 mpv,excepted_endpoints,12
 mpv,exceptions,6
-mpv,hold_slack_ns,-0.058659
+mpv,hold_slack_ns,-0.057781
 mpv,max_delays_ns,1.7708
 mpv,node_interval_ratio,1.0259
 mpv,period_ns,0.9375
-mpv,power_mw,127.39
-mpv,setup_slack_ns,-0.124739
+mpv,power_mw,127.474
+mpv,setup_slack_ns,-0.127658
 mpv,synth_cells,49362
 mpv,timed_endpoints,39664
-mpv,wire_length_um,1.02759e+06
+mpv,wire_length_um,1.02877e+06

@@ -12,7 +12,7 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of run S4.7 (flow of commit 13b1b01),
+The picture is the routed design of run S4.10 (flow of commit 253185f),
 written by `flow/finish.tcl`: node queues upright against the north edge,
 the root table north of the sibling FIFO, the sibling FIFO against the south
 edge, index queues in the west corners, the permutation ring held east of
@@ -23,15 +23,15 @@ global route, which has no overflow, in doc/mpv_congestion.png.
 
 **Status: not signed off (SIGNOFF OPEN).** The full-size design goes through
 the whole flow to a GDS, and `make signoff` runs end to end in both modes.
-In the latest run (S4.8, flow of commit 13b1b01) it ended SIGNOFF OPEN:
-21 checks pass, among them bench, gatesim, coverage, mutants, equivalence,
-structure, crossings, power, grid, macros and the constraint checks; routing,
-DRC, LVS, slack, clocks, electrical and IR are open, each listed in
-signoff/pending with its figure. The detailed router is stopped after three
-passes (flow/config.mk), so the layout is complete but not clean. The
-placement milestone's bars are met: placed timing within 5% of each period
-(0.0 ps on both clocks) and global route of the placed design without
-overflow (run S4.3).
+In the latest whole run (S4.13, on the files that `make finish` wrote with
+the flow of commit 253185f) it ended SIGNOFF OPEN: 24 checks pass, among
+them routing, DRC (on the deck's sampled windows), LVS, bench, gatesim,
+coverage, mutants, equivalence, structure, crossings, power, grid, macros
+and the constraint checks; slack, clocks, electrical and IR are open, each
+listed in signoff/pending with its figure. The detailed router runs until it
+converges, and the route is clean. The placement milestone's bars are met:
+placed timing within 5% of each period (0.0 ps on both clocks) and global
+route of the placed design without overflow (run S4.3).
 
 **RTL freeze.** The RTL is frozen at commit 1bbacb2 (ROUND_STAGES 4,
 49,362 synthesized cells). The outline that 46% starting utilization gives
@@ -42,34 +42,34 @@ reason from a report, a review or a failing test.
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst). S4.8 is the whole signoff run (`make
-signoff`) on the final files of run S4.7, which `make finish` wrote with
-the flow of commit 13b1b01.
+[runs/runs.rst](runs/runs.rst). S4.13 is the whole signoff run on the
+final files of run S4.10, which `make finish` wrote with the flow of commit
+253185f; S4.11 is `make signoff` on the same files (own checks).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV | WNS >= 0 | -124.7 ps (464 endpoints) on the unfinished route; 0.0 ps placed, +0.8 ps after the tree | S4.8, 13b1b01; S4.3, S4.4 | open |
-| clk_noc setup at SS | WNS >= 0 | +41.0 ps in the finish stage's own extraction; signoff reports setup by mode and corner, not by clock | S4.7, 13b1b01 | met in the flow's timing |
+| clk_core setup at SS, 5% OCV | WNS >= 0 | -127.7 ps (476 endpoints), ring stage 3 to stage 0; 0.0 ps placed, +0.8 ps after the tree | S4.13, 253185f; S4.3, S4.4 | open |
+| clk_noc setup at SS | WNS >= 0 | +41.7 ps in the finish stage's own extraction; signoff reports setup by mode and corner, not by clock | S4.10, 253185f | met in the flow's timing |
 | Placed timing at SS, ideal clocks (placement milestone) | WNS >= -47 ps on clk_core, >= -42 ps on clk_noc | 0.0 / 0.0 ps after repair and detailed placement; -58.8 / 0.0 ps with global-route parasitics | S4.3, 13b1b01 | met |
-| Hold at SS, TT and FF, both modes | 0 | -58.7 ps at SS (211 endpoints), -53.7 ps at FF (298 endpoints) | S4.8, 13b1b01 | open |
-| Port registers near the mean clock arrival | 5% of the period | 73.3 ps from the clk_core mean at SS (bar 46.9), 73 of 588 | S4.8, 13b1b01 | open |
-| Clock slew at registers, TT | 60 ps | 80.2 ps at 1 of 9,154 pins | S4.8, 13b1b01 | open |
+| Hold at SS, TT and FF, both modes | 0 | -57.8 ps at SS (207 endpoints), -53.6 ps at FF (295 endpoints) | S4.13, 253185f | open |
+| Port registers near the mean clock arrival | 5% of the period | 74.2 ps from the clk_core mean at SS (bar 46.9), 73 of 588 | S4.13, 253185f | open |
+| Clock slew at registers, TT | 60 ps | 80.2 ps at 1 of 9,154 pins | S4.13, 253185f | open |
 | Global-route overflow | 0 | 0 on the placed design (from the 13th of 30 iterations) and 0 on the clocked design; 181 and 246 before | S4.3, S4.4, 13b1b01; S3.16, S3.17 | met |
-| Routing and DRC | clean | 6,330 router markers, 1,163 shorts; 1,160 deck markers in 18 rules | S4.8, 13b1b01 | open |
-| LVS | clean | 160 shorts; opens, ports and wells pass | S4.8, 13b1b01 | open |
-| Static IR drop per rail | at most 3% | 7.08% VDD, 7.26% VSS at 127.4 mW | S4.8, 13b1b01 | open |
-| Starting utilization | 46% | 45.95% | S4.8, 13b1b01 | met |
-| SLVT share of cells | at most 35% | 0.07% of 57,489 cells | S4.8, 13b1b01 (`make own-checks`) | met |
+| Routing and DRC | clean | no router marker; the deck clean on its sampled windows (87 of 435 a run) | S4.13, 253185f; S4.14 | met |
+| LVS | clean | no short or open; ports and wells pass | S4.13, 253185f | met |
+| Static IR drop per rail | at most 3% | 7.08% VDD, 7.25% VSS at 127.5 mW | S4.13, 253185f | open |
+| Starting utilization | 46% | 45.95% | S4.13, 253185f | met |
+| SLVT share of cells | at most 35% | 0.07% of 57,489 cells | S4.11, 253185f (`make own-checks`) | met |
 | Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S4.3, 13b1b01 | met |
-| No shape above M7 | none | none of 801,792 shapes, 38 layers | S4.8, 13b1b01 (`make own-checks`) | met |
-| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S4.8, 13b1b01 (`make own-checks`) | met |
-| Four-state reset, no unknown control output | pass | RTL and final netlist pass, 9 proven forces on the final netlist | S4.8, 13b1b01 (`make own-checks`) | met |
+| No shape above M7 | none | none of 809,407 shapes, 38 layers | S4.11, 253185f (`make own-checks`) | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S4.11, 253185f (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL and final netlist pass, 9 proven forces on the final netlist | S4.11, 253185f (`make own-checks`) | met |
 | Merge decision | one cycle | 1 cycle a decision | S1.2, 1bbacb2 (`make check-latency`) | met |
 | Node latency, no contention | at most 30 cycles | 28 cycles | S1.2, 1bbacb2 (`make check-latency`) | met |
-| Throughput, node_interval_ratio | at most 1.05 | 1.026 (cycles_per_node 6.1554) | S4.8, 13b1b01 | met |
-| Bench, gatesim, coverage, mutants in signoff | pass | 12/12 runs, gatesim on both netlists, 99.8% lines, 99.2% branches, 29/30 and 19/20 mutants | S4.8, 13b1b01 | pass |
-| Equivalence, RTL match, structure, crossings, grid, power, corners, constraints | pass | pass; antenna is not applicable, since the kit has no antenna rules | S4.8, 13b1b01 | pass |
-| Synthesized cells, planned about 48,000 | nearest 48,000 of sizes 3, 4, 6 | 49,362 at ROUND_STAGES 4; 57,489 placed | S4.8, 13b1b01 | met |
+| Throughput, node_interval_ratio | at most 1.05 | 1.026 (cycles_per_node 6.1554) | S4.13, 253185f | met |
+| Bench, gatesim, coverage, mutants in signoff | pass | 12/12 runs, gatesim on both netlists, 99.8% lines, 99.2% branches, 29/30 and 19/20 mutants | S4.13, 253185f | pass |
+| Equivalence, RTL match, structure, crossings, grid, power, corners, constraints | pass | pass; antenna is not applicable, since the kit has no antenna rules | S4.13, 253185f | pass |
+| Synthesized cells, planned about 48,000 | nearest 48,000 of sizes 3, 4, 6 | 49,362 at ROUND_STAGES 4; 57,489 placed | S4.13, 253185f | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
