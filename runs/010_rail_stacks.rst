@@ -2,9 +2,9 @@
 .. 010_rail_stacks.rst  Rail via stacks under the M7 straps
 .. ----------------------------------------------------------------------------
 
-=====================================================
+=======================================================
 Runs S4.1 to S4.14: the last overflow and a clean route
-=====================================================
+=======================================================
 
 Diagnosis
 =========
