@@ -256,3 +256,14 @@ The committed stage keeps the first form (the padding and the register
 guard are taken out again). Next: destroy the wires of the nets near each
 resized cell as well, or let the repair resize only combinational cells
 without breaking the hold repair.
+
+DRC windows (S4.14)
+===================
+
+signoff's drc check runs the deck on a fifth of the die's 10 um windows.
+``signoff run signoff/mpv.toml --only drc --seed 1`` on the files of S4.10
+(build/signoff/drc_seed1, 2 threads, 33 minutes) drew another 87 windows,
+and they pass as well (66,463 markers in the 14 rules that stock blocks
+break too are not judged). How far the two draws overlap was not
+measured, and the rest of the die has not been run through the deck.
+

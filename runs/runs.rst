@@ -58,6 +58,7 @@ S4.10  253185f  droute     -127.7 / +41.7          -19,065        -50.7   0     
 S4.11  253185f  signoff    -127.7 (func SS)        -19,050        -57.8   n/a       0       7.25%      9,107       57,489  010_rail_stacks.rst
 S4.12  253185f  eco        +0.2 / hold +5.0 (est)  n/a            n/a     n/a       n/a     n/a        n/a         n/a     010_rail_stacks.rst
 S4.13  253185f  signoff    -127.7 (func SS)        -19,050        -57.8   n/a       0       7.25%      9,107       57,489  010_rail_stacks.rst
+S4.14  253185f  drc        n/a                     n/a            n/a     n/a       0       n/a        n/a         n/a     010_rail_stacks.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -104,4 +105,5 @@ make signoff on S4.10's files: routing, drc and lvs clean, verdict FAIL on
 their three stale pending rows; S4.13 is the whole signoff run again after
 those rows were removed (SIGNOFF OPEN). S4.12 is a trial of the routed ECO
 stage on S4.9's route: the resizer's estimate after repair, stopped in its
-detailed route (runs/010).
+detailed route (runs/010). S4.14 is signoff's
+drc check alone with seed 1, which draws other windows.
