@@ -261,9 +261,11 @@ DRC windows (S4.14)
 ===================
 
 signoff's drc check runs the deck on a fifth of the die's 10 um windows.
-``signoff run signoff/mpv.toml --only drc --seed 1`` on the files of S4.10
-(build/signoff/drc_seed1, 2 threads, 33 minutes) drew another 87 windows,
-and they pass as well (66,463 markers in the 14 rules that stock blocks
-break too are not judged). How far the two draws overlap was not
-measured, and the rest of the die has not been run through the deck.
+``signoff run signoff/mpv.toml --only drc --seed N`` on the files of S4.10
+(build/signoff/drc_seedN, 2 threads, about 35 minutes each) drew 87 other
+windows for seed 1 and for seed 2, and both pass (66,463 and 69,749
+markers in the rules that stock blocks break too are not judged). A run
+with seed 3 was stopped unfinished at the end of the session. How far the
+three draws overlap was not measured, and the rest of the die has not
+been run through the deck.
 

@@ -106,4 +106,4 @@ their three stale pending rows; S4.13 is the whole signoff run again after
 those rows were removed (SIGNOFF OPEN). S4.12 is a trial of the routed ECO
 stage on S4.9's route: the resizer's estimate after repair, stopped in its
 detailed route (runs/010). S4.14 is signoff's
-drc check alone with seed 1, which draws other windows.
+drc check alone with seeds 1 and 2, which draw other windows.

@@ -55,7 +55,7 @@ final files of run S4.10, which `make finish` wrote with the flow of commit
 | Port registers near the mean clock arrival | 5% of the period | 74.2 ps from the clk_core mean at SS (bar 46.9), 73 of 588 | S4.13, 253185f | open |
 | Clock slew at registers, TT | 60 ps | 80.2 ps at 1 of 9,154 pins | S4.13, 253185f | open |
 | Global-route overflow | 0 | 0 on the placed design (from the 13th of 30 iterations) and 0 on the clocked design; 181 and 246 before | S4.3, S4.4, 13b1b01; S3.16, S3.17 | met |
-| Routing and DRC | clean | no router marker; the deck clean on two draws of 87 of the 435 windows of 10 um (the default seed and seed 1) | S4.13, 253185f; S4.14 | met on the sampled windows |
+| Routing and DRC | clean | no router marker; the deck clean on three draws of 87 of the 435 windows of 10 um (the default seed, seeds 1 and 2) | S4.13, 253185f; S4.14 | met on the sampled windows |
 | LVS | clean | no short or open; ports and wells pass | S4.13, 253185f | met |
 | Static IR drop per rail | at most 3% | 7.08% VDD, 7.25% VSS at 127.5 mW | S4.13, 253185f | open |
 | Starting utilization | 46% | 45.95% | S4.13, 253185f | met |
