@@ -2,9 +2,13 @@
 # mpv.limits.toml  Sign-off limits of the verifier slice
 # ----------------------------------------------------------------------------
 
-kind = "block"
-kit  = "asap7"
-cells = 96000
+kind  = "block"
+kit   = "asap7"
+
+# A ceiling, not the plan: size_ratio 1.5 on this setting bars synthesis at
+# 96,000 cells, twice the planned 48,000, since synthesis settings alone move
+# the count by about half
+cells = 64000
 
 # ----------------------------------------------------------------------------
 # Power and routing
@@ -94,3 +98,13 @@ load_ff    = 4
 figure = "node_interval_ratio"
 value  = "bench_cycles_per_node * bench_round_stages / 24"
 max    = 1.05
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die 287.28 x 143.64 um, the 2:1 outline that 46% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+min    = 41264
+max    = 41266
