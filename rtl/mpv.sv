@@ -346,6 +346,7 @@ module mpv
 
   mpv_sram_256x128 u_node_q0_lo (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (node_enable[0]),
     .write_enable (node_write[0]),
     .address      (node_address[0]),
@@ -355,6 +356,7 @@ module mpv
 
   mpv_sram_256x128 u_node_q0_hi (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (node_enable[0]),
     .write_enable (node_write[0]),
     .address      (node_address[0]),
@@ -364,6 +366,7 @@ module mpv
 
   mpv_sram_256x128 u_node_q1_lo (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (node_enable[1]),
     .write_enable (node_write[1]),
     .address      (node_address[1]),
@@ -373,6 +376,7 @@ module mpv
 
   mpv_sram_256x128 u_node_q1_hi (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (node_enable[1]),
     .write_enable (node_write[1]),
     .address      (node_address[1]),
@@ -382,6 +386,7 @@ module mpv
 
   mpv_sram_256x128 u_sib_fifo_lo (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (sibling_enable),
     .write_enable (sibling_write_enable),
     .address      (sibling_address),
@@ -391,6 +396,7 @@ module mpv
 
   mpv_sram_256x128 u_sib_fifo_hi (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (sibling_enable),
     .write_enable (sibling_write_enable),
     .address      (sibling_address),
@@ -400,6 +406,7 @@ module mpv
 
   mpv_sram_256x32 u_index_q0 (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (index_enable[0]),
     .write_enable (index_write_enable[0]),
     .address      (index_address[0]),
@@ -409,6 +416,7 @@ module mpv
 
   mpv_sram_256x32 u_index_q1 (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (index_enable[1]),
     .write_enable (index_write_enable[1]),
     .address      (index_address[1]),
@@ -418,6 +426,7 @@ module mpv
 
   mpv_sram_64x256 u_root_table (
     .clk          (clk_core),
+    .test_enable  (test_mode),
     .chip_enable  (root_enable),
     .write_enable (root_write_enable),
     .address      (root_address),

@@ -4,6 +4,7 @@
 
 module mpv_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -11,8 +12,19 @@ module mpv_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro's clock runs only in cycles that access it: its clock pin
+  // draws power on every edge whatever ce_in says
+  mpv_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
