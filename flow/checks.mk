@@ -2,7 +2,7 @@
 # checks.mk  Reset, latency and scan shift checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-reset check-reset-netlist check-latency check-scan
+.PHONY: check-reset check-reset-netlist check-latency check-scan check-assertions
 
 CHECK_DIR     = build/checks
 KIT_VERILOG   = $(PLATFORM_DIR)/verilog/stdcell
@@ -63,3 +63,12 @@ check-scan: $(CELL_MODELS)
 	tclsh scripts/scan_shift.tcl -out $(CHECK_DIR)/scan_shift \
 	    $(if $(SCAN_NETLIST),-netlist $(SCAN_NETLIST),-odb $(SCAN_ODB)) -chains $(SCAN_CHAINS) \
 	    -models "$(MACRO_MODELS)" -cells "$(CELL_MODELS)"
+
+# ----------------------------------------------------------------------------
+# Queue-write assertions
+# ----------------------------------------------------------------------------
+
+# The two mutants that the bench cannot see at the ports must each stop the
+# bench on an assertion
+check-assertions:
+	tests/assertions/run.sh $(CHECK_DIR)/assertions $(KIT_SEQ_MODEL)

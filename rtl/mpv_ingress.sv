@@ -392,6 +392,15 @@ module mpv_ingress
   assign index_entry = {drain_group, drain_lane};
   assign index_value = holding[0];
 
+  // Index writes against the batch status
+  // No index is written once the batch has failed. The next batch rewrites
+  // every entry before reading it, so no port shows a stray write.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(index_write && batch_failed) !== 1'b0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (index_write) begin
       previous_index <= index_value;

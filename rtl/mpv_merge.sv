@@ -275,6 +275,16 @@ module mpv_merge
     end
   end
 
+  // Pushes against the level state
+  // A push follows only a job below the top, so the merge is still active.
+  // The next batch rewrites the entry before reading it, so no port shows a
+  // stray push.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((!push_valid || active) !== 1'b0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (decide) begin
       push_queue <= !refill_queue;
