@@ -10,20 +10,80 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block        [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_L
-set sram_buffer  BUFx24_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the net
+# Clock gates beside their sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder starts a gated branch at its gate, so a gate that the
+# placer left beside its enable logic drags the whole branch across the die
+# (the compare gate's leaf buffers were driven from 40 um away across node
+# queue 0, run S4.13). Each register bank's gate moves to the centre of its
+# sinks before the tree is built.
+proc gate_sinks {gate} {
+  set sinks {}
+  set net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set sram_gates {}
+foreach inst [macro_instances] {
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
+  lappend sram_gates $gate $inst
+}
+
+# The wrapper's ICGx1 gives 65 ps edges into a branch of 250 registers'
+# buffers, so register gates are taken in x4 and SRAM gates in x8.
+set register_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gate_master     [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate in $sram_gates} {
+    continue
+  }
+  set sinks [gate_sinks $gate]
+  if {![llength $sinks]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $gate setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+  $gate swapMaster $register_gate_master
+  incr moved
+}
+puts "clock: $moved register clock gates moved to their sinks"
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates off the net
 # ----------------------------------------------------------------------------
 
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
-# apart from the registers. Their clock pins leave clk_core here and get
-# their own buffers on the register tree once it is built.
+# apart from the registers. The clock gate in front of each SRAM leaves
+# clk_core here and is hung on the register tree once it is built.
 set sram_clock_pins {}
-foreach inst [macro_instances] {
-  set iterm [$inst findITerm clk]
+foreach {gate inst} $sram_gates {
+  set iterm [$gate findITerm CLK]
   if {[[$iterm getNet] getName] ne "clk_core"} {
-    error "[$inst getName]/clk is not on clk_core"
+    error "[$gate getName]/CLK is not on clk_core"
   }
   $iterm disconnect
   lappend sram_clock_pins $iterm
@@ -93,50 +153,62 @@ proc slow_arrival {pin_name} {
   return [expr {1e12 * [dict get $times clk_core slow]}]
 }
 
-# Candidate taps: nets of the free-running clk_core tree, by driver output
+# Candidate taps: nets of the free-running clk_core tree, with the arrival
+# at the driver and the places of all their pins
 proc tree_taps {} {
   set taps {}
   foreach net [sta::find_all_clk_nets] {
     if {[tree_source $net] ne "clk_core"} {
       continue
     }
+    set pin_name ""
+    set points {}
     foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [um $x] [um $y]
       if {[$iterm isOutputSignal]} {
         set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lassign [$iterm getAvgXY] found x y
-        lappend taps [list $net $pin_name [slow_arrival $pin_name] [um $x] [um $y]]
       }
+    }
+    if {$pin_name ne ""} {
+      lappend taps [list $net $pin_name [slow_arrival $pin_name] $points]
     }
   }
   return $taps
 }
 
-# The tap whose arrival plus the buffer delay lands nearest the target.
-# Distance counts a little, for the wire to the buffer. Taps within 30 um
-# are taken first, then within 60 um, and farther ones only when there is
-# nothing nearer, since a long wire from a tap slows the edges at the
-# tap's own registers.
-proc best_tap {taps x y target buffer_delay} {
+# The tap whose arrival plus the gate's delay lands nearest the target.
+# Distance to the tap's nearest pin counts a little, for the wire to the
+# gate. A tap within 30 um is
+# taken when one lands within 15 ps, else the best within 60 um, and a
+# farther one only when there is nothing nearer, since a long wire from a
+# tap slows the edges at the tap's own registers.
+proc best_tap {taps x y target gate_delay} {
   foreach reach {30 60 1000} {
     set best ""
     set best_cost 1e9
     foreach tap $taps {
-      lassign $tap net pin_name arrival tap_x tap_y
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      lassign $tap net pin_name arrival points
+      set distance 1e9
+      foreach {tap_x tap_y} $points {
+        set distance [expr {min($distance, abs($tap_x - $x) + abs($tap_y - $y))}]
+      }
       if {$distance > $reach} {
         continue
       }
-      set cost [expr {abs($arrival + $buffer_delay - $target) + 0.1 * $distance}]
+      set error [expr {abs($arrival + $gate_delay - $target)}]
+      set cost  [expr {$error + 0.1 * $distance}]
       if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $tap
+        set best_cost  $cost
+        set best       $tap
+        set best_error $error
       }
     }
-    if {$best ne ""} {
+    if {$best ne "" && ($best_error <= 15.0 || $reach >= 60)} {
       return $best
     }
   }
-  error "no clk_core tap found for the SRAM clock buffer at $x $y"
+  error "no clk_core tap found for the clock gate at $x $y"
 }
 
 lassign [::clock_arrival::measure clk_core] name pins means
@@ -146,61 +218,175 @@ set target [expr {1e12 * [dict get $means slow] - 10.0}]
 set taps   [tree_taps]
 puts [format "clock: %d free-running clk_core taps, register mean %.1f ps at slow" [llength $taps] $target]
 
-# Each buffer stands just outside the halo, level with the pin, on the
-# side that the pin faces
-set buffer_master [[ord::get_db] findMaster $sram_buffer]
-set halo          2.16
-set sram_buffers  {}
-foreach iterm $sram_clock_pins {
-  set inst [$iterm getInst]
+# Each SRAM clock gate stands just outside the halo, level with the macro's
+# clock pin, on the side that the pin faces
+set gate_master $sram_gate_master
+set halo        2.16
+set sram_gate_pins {}
+foreach {gate inst} $sram_gates {
+  set iterm [$inst findITerm clk]
   set box  [$inst getBBox]
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [expr {[um [$box xMin]] - $halo - [um [$buffer_master getWidth]]}]
+    set x [expr {[um [$box xMin]] - $halo - [um [$gate_master getWidth]]}]
   } else {
     set x [expr {[um [$box xMax]] + $halo}]
   }
   set y [um $pin_y]
 
-  set name   "[$inst getName]_clock_buffer"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net    [odb::dbNet_create $block "[$inst getName]_clock"]
-  $net setSigType CLOCK
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  $gate swapMaster $gate_master
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
 
-  set tap [best_tap $taps $x $y $target 45.0]
-  [$buffer findITerm A] connect [lindex $tap 0]
-  lappend sram_buffers $buffer $iterm
+  set tap [best_tap $taps $x $y $target 60.0]
+  [$gate findITerm CLK] connect [lindex $tap 0]
+  lappend sram_gate_pins $gate $iterm
 }
 estimate_parasitics -placement
 
-# Second pass with each buffer's own delay, measured on the first
-set channel [open $report_dir/sram_clock_buffers.txt w]
-puts $channel [format "%-36s %-28s %9s %9s %9s" buffer tap tap_ps delay_ps offset_ps]
-foreach {buffer iterm} $sram_buffers {
-  set name  [$buffer getName]
-  set delay [expr {[slow_arrival $name/Y] - [slow_arrival $name/A]}]
-  set tap   [best_tap $taps [um [lindex [$buffer getLocation] 0]] [um [lindex [$buffer getLocation] 1]] $target $delay]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $tap 0]
+# Second pass with each gate's own delay, measured on the first
+set channel [open $report_dir/sram_clock_gates.txt w]
+puts $channel [format "%-36s %-28s %9s %9s %9s" gate tap tap_ps delay_ps offset_ps]
+foreach {gate iterm} $sram_gate_pins {
+  set name  [$gate getName]
+  set delay [expr {[slow_arrival $name/GCLK] - [slow_arrival $name/CLK]}]
+  set tap   [best_tap $taps [um [lindex [$gate getLocation] 0]] [um [lindex [$gate getLocation] 1]] $target $delay]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $tap 0]
 }
 estimate_parasitics -placement
-foreach {buffer iterm} $sram_buffers {
-  set name     [$buffer getName]
+foreach {gate iterm} $sram_gate_pins {
+  set name     [$gate getName]
   set pin_name "[[$iterm getInst] getName]/clk"
-  set tap_net  [[[$buffer findITerm A] getNet] getName]
-  set arrival  [slow_arrival $name/A]
+  set tap_net  [[[$gate findITerm CLK] getNet] getName]
+  set arrival  [slow_arrival $name/CLK]
   puts $channel [format "%-36s %-28s %9.1f %9.1f %+9.1f" $name $tap_net $arrival \
     [expr {[slow_arrival $pin_name] - $arrival}] [expr {[slow_arrival $pin_name] - $target}]]
 }
 close $channel
 
-# Long wires from the taps to the SRAM buffers and across the wall get
+# Long wires from the taps to the SRAM gates and across the wall get
 # repeaters for the 60 ps slew limit.
 repair_clock_nets -max_wire_length 50
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register mean, so each interface's
+# registers must land near it. Port registers on a free-running leaf net
+# that lands early (the result registers came 73 ps early, run S4.13) get a
+# buffer of their own ahead of them. A clock gate whose port registers land
+# late (the ingress skid buffers) is hung on an earlier tap. Each pass
+# measures again at the slow corner, until every group is within 20 ps.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set port_set [dict create]
+foreach name [port_registers] {
+  dict set port_set $name 1
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set leaves     [dict create]
+  set leaf_sinks [dict create]
+  foreach clock {clk_core clk_noc} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means slow]
+    dict for {pin corners} $pins {
+      set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+      dict incr leaf_sinks $net_name
+      if {![dict exists $port_set [instance_of [get_full_name $pin]]]} {
+        continue
+      }
+      dict lappend leaves $net_name [list $pin [expr {1e12 * ([dict get $corners slow] - $mean)}] $clock]
+    }
+  }
+
+  # Offsets by leaf net, and by clock gate for the gated leaves
+  set late_gates [dict create]
+  set gate_sinks [dict create]
+  set changed 0
+  dict for {net_name entries} $leaves {
+    set sum 0.0
+    set sinks {}
+    foreach entry $entries {
+      lassign $entry pin offset clock
+      set sum [expr {$sum + $offset}]
+      lappend sinks $pin
+    }
+    set offset [expr {$sum / [llength $entries]}]
+    set net    [$block findNet $net_name]
+    set gate   ""
+    while {1} {
+      set driver [clock_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate $driver
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$offset < -20.0 && $gate eq ""} {
+      set index [incr changed]
+      insert_buffer -load_pins $sinks -buffer_cell $clock_buffer \
+        -buffer_name port_clock_buffer_${pass}_$index -net_name port_clock_${pass}_$index
+      [[sta::sta_to_db_pin [lindex $sinks 0]] getNet] setSigType CLOCK
+      puts [format "clock: pass %d, %d port registers on %s at %+.1f ps get a buffer" $pass [llength $sinks] $net_name $offset]
+    }
+    if {$gate ne ""} {
+      dict lappend late_gates [$gate getName] {*}[lrepeat [llength $entries] $offset]
+      dict incr gate_sinks [$gate getName] [dict get $leaf_sinks $net_name]
+    }
+  }
+
+  set taps [tree_taps]
+  dict for {gate_name offsets} $late_gates {
+    # A gate moves only for a bank of port registers, never for a round
+    # stage whose scan chain ends happen to be port registers
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$offset < 20.0 || [llength $offsets] < [dict get $gate_sinks $gate_name] / 2} {
+      continue
+    }
+    set gate    [$block findInst $gate_name]
+    set arrival ""
+    foreach tap $taps {
+      if {[lindex $tap 0] eq [[$gate findITerm CLK] getNet]} {
+        set arrival [lindex $tap 2]
+      }
+    }
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set tap [best_tap $taps [um $x] [um $y] [expr {$arrival - $offset}] 0.0]
+    if {[lindex $tap 0] eq [[$gate findITerm CLK] getNet]} {
+      continue
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $tap 0]
+    incr changed
+    puts [format "clock: pass %d, gate %s with port registers at %+.1f ps moves to tap %s at %.1f ps" \
+      $pass $gate_name $offset [[lindex $tap 0] getName] [lindex $tap 2]]
+  }
+  if {!$changed} {
+    break
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Legalize and report

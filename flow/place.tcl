@@ -54,7 +54,7 @@ fence bus_stage1 {u_passthru.bus_stage1*} [expr {$west_edge + [dbu 2.16]}] [expr
 fence bus_stage2 {u_passthru.bus_stage2*} [expr {[$core xMax] - $fence_width}] [$core xMax]
 
 # ----------------------------------------------------------------------------
-# Ring and absorb regions, for global placement only
+# Ring, absorb and skid regions, for global placement only
 # ----------------------------------------------------------------------------
 
 # Left free, the placer put ring stages 0 and 3 under the node queues and
@@ -91,6 +91,22 @@ cone_region ring {u_ring.*} [list $ring_x0 $band_y0 $ring_x1 $band_y1]
 cone_region absorb {u_select.* u_merge.*} \
   [list [expr {[um $node_row_x0] + 1.43}] $band_y0 [um $east_macro] [expr {[um $node_row_y0] - 1.296}]]
 
+# The ingress skid registers are port registers on their own gated clocks.
+# Left free they followed their loads into two columns 50 um apart, and
+# their clock branches then needed repeaters that made them 68 ps late
+# against the register mean. They are held in a strip beside the in_tdata
+# pins on the south edge.
+set pin_x0 1e9
+set pin_x1 -1e9
+foreach bterm [$block getBTerms] {
+  if {[string match in_tdata* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x0 [expr {min($pin_x0, [um [$box xMin]])}]
+    set pin_x1 [expr {max($pin_x1, [um [$box xMax]])}]
+  }
+}
+cone_region skid {u_ingress.g_skid*} [list $pin_x0 $band_y0 $pin_x1 [expr {$band_y0 + 16.0}]]
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -107,7 +123,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_placement -skip_io -timing_driven -routability_driven \
   -density 0.45 -pad_left 1 -pad_right 1
 
-foreach name {ring absorb} {
+foreach name {ring absorb skid} {
   set group  [$block findGroup $name]
   set region [$group getRegion]
   foreach inst [$group getInsts] {

@@ -17,6 +17,44 @@ estimate_parasitics -placement
 report_stage_slack 5_2_before
 
 # ----------------------------------------------------------------------------
+# Clock edges
+# ----------------------------------------------------------------------------
+
+# The tree builder sizes for 60 ps at its own estimate, and a few nets come
+# out slower at the typical corner (the clk_noc leaf buffers' inputs, behind
+# the repeaters of the trunk that spans the die). Their drivers are taken up
+# to x16, or x24 if already there.
+set upsized 0
+foreach {slew name} [clock_slews] {
+  if {$slew <= 55.0 || [string first / $name] < 0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set bigger ""
+  if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+    set bigger [expr {$drive < 16 ? "BUFx16f_ASAP7_75t_$flavour" : "BUFx24_ASAP7_75t_$flavour"}]
+  } elseif {$master eq "ICGx4_ASAP7_75t_L"} {
+    set bigger ICGx8DC_ASAP7_75t_L
+  }
+  if {$bigger ne "" && $bigger ne $master && [[ord::get_db] findMaster $bigger] ne "NULL"} {
+    $driver swapMaster [[ord::get_db] findMaster $bigger]
+    incr upsized
+  }
+}
+puts "clock: $upsized clock drivers taken one size up for slew"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
