@@ -2,12 +2,6 @@
 # eco.tcl  Timing repair on the routed database
 # ----------------------------------------------------------------------------
 
-# A trial stage beside the chain to the GDS. On the converged route of trial
-# S4.9 its repair met setup and hold in the resizer's estimate (75 cells
-# resized, 136 hold buffers), and its detailed route then stopped with
-# DRT-1231: a resized stage 0 scan flop's scan-enable pin had no access
-# point among the kept wires (trial S4.12, runs/010).
-
 source flow/route_setup.tcl
 
 load_route_stage 6_2_droute
@@ -25,9 +19,9 @@ set_routing_layers \
 # ----------------------------------------------------------------------------
 
 # Extraction in this session would drop the router's patches from the
-# database, so the repair reads the parasitics that the finish stage
-# extracted from the same route.
-read_spef $build_dir/final.spef
+# database, so the repair reads the parasitics that the extraction stage
+# wrote from the same route.
+read_spef $build_dir/6_2_droute.spef
 report_stage_slack 6_4_before
 
 # ----------------------------------------------------------------------------
@@ -42,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
@@ -56,15 +51,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {100 100}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
 
-# Nets of new, resized or moved cells lose their wires and are routed again.
-# The router would otherwise keep wires that end where a pin no longer is.
-set touched {}
+# Nets of new, resized or moved cells lose their wires and are routed again,
+# and so do the nets of every cell within a few tracks of one. A kept wire
+# beside a resized cell can leave one of its pins with no access point, and
+# the router then stops with DRT-1231 (trial S4.12).
+set reach [dbu 1.0]
+set bin   [dbu 10.0]
+set changed_boxes [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -73,6 +72,39 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                 [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  # A cell is found by the bin of its lower left corner, so the bins reach
+  # one further down and to the left
+  for {set i [expr {[lindex $area 0] / $bin - 1}]} {$i <= [lindex $area 2] / $bin} {incr i} {
+    for {set j [expr {[lindex $area 1] / $bin - 1}]} {$j <= [lindex $area 3] / $bin} {incr j} {
+      dict lappend changed_boxes "$i,$j" $area
+    }
+  }
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+  if {![dict exists $changed_boxes $key]} {
+    continue
+  }
+  set near 0
+  foreach area [dict get $changed_boxes $key] {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
@@ -86,7 +118,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "route: $changed new, resized or moved cells, [dict size $touched] nets routed again"
+puts "route: $changed new, resized or moved cells, [dict size $touched] nets near them routed again"
 
 global_route -end_incremental
 connect_supplies

@@ -4,7 +4,7 @@
 
 source flow/route_setup.tcl
 
-load_route_stage 6_2_droute
+load_route_stage 6_4_eco
 set ::clock_tree_built 1
 read_constraints
 
@@ -25,8 +25,8 @@ filler_placement $fillers
 check_placement
 
 connect_supplies
-check_supplies 6_3_fill
-save_stage 6_3_fill
+check_supplies 6_5_fill
+save_stage 6_5_fill
 
 # ----------------------------------------------------------------------------
 # Hand-off files

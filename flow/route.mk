@@ -45,7 +45,7 @@ $(BUILD_DIR)/5_2_post_cts.odb: $(STAMP_DIR)/5_2_post_cts.sha $(BUILD_DIR)/5_1_ct
 # ----------------------------------------------------------------------------
 
 $(STAMP_DIR)/6_1_groute.sha: $(STAMP_DIR)/5_2_post_cts.sha flow/route_global.tcl FORCE
-	$(call update_stamp,$(GROUTE_ITERATIONS))
+	$(call update_stamp,$(GROUTE_ITERATIONS) $(GROUTE_SETUP_MARGIN))
 
 $(BUILD_DIR)/6_1_groute.odb: $(STAMP_DIR)/6_1_groute.sha $(BUILD_DIR)/5_2_post_cts.odb
 	$(call run_route_stage,flow/route_global.tcl,6_1_groute)
@@ -57,29 +57,29 @@ $(BUILD_DIR)/6_2_droute.odb: $(STAMP_DIR)/6_droute.sha $(BUILD_DIR)/6_1_groute.o
 	$(call run_route_stage,flow/droute.tcl,6_2_droute)
 
 # ----------------------------------------------------------------------------
-# Timing repair on the routed database
+# Extraction and timing repair on the routed database
 # ----------------------------------------------------------------------------
 
-# A trial stage beside the chain to the GDS, which does not read it yet
-
-$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_droute.sha flow/eco.tcl FORCE
+$(STAMP_DIR)/6_3_extract.sha: $(STAMP_DIR)/6_droute.sha flow/extract.tcl FORCE
 	$(call update_stamp)
 
-$(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/final.spef
+$(BUILD_DIR)/6_2_droute.spef: $(STAMP_DIR)/6_3_extract.sha $(BUILD_DIR)/6_2_droute.odb
+	$(call run_route_stage,flow/extract.tcl,6_3_extract)
+
+$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco.tcl FORCE
+	$(call update_stamp)
+
+$(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/6_2_droute.spef
 	$(call run_route_stage,flow/eco.tcl,6_4_eco)
 
-# ----------------------------------------------------------------------------
-# Fill, database, DEF, netlist and GDS
-# ----------------------------------------------------------------------------
-
-$(STAMP_DIR)/6_3_final.sha: $(STAMP_DIR)/6_droute.sha flow/finish.tcl FORCE
+$(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/6_4_eco.sha flow/finish.tcl FORCE
 	$(call update_stamp)
 
-$(BUILD_DIR)/6_3_fill.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
-    $(STAMP_DIR)/6_3_final.sha $(BUILD_DIR)/6_2_droute.odb
-	$(call run_route_stage,flow/finish.tcl,6_3_final)
+$(BUILD_DIR)/6_5_fill.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
+    $(STAMP_DIR)/6_5_final.sha $(BUILD_DIR)/6_4_eco.odb
+	$(call run_route_stage,flow/finish.tcl,6_5_final)
 
-$(STAMP_DIR)/gds.sha: $(STAMP_DIR)/6_3_final.sha flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS) FORCE
+$(STAMP_DIR)/gds.sha: $(STAMP_DIR)/6_5_final.sha flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS) FORCE
 	$(call update_stamp)
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha $(BUILD_DIR)/final.def
@@ -93,7 +93,7 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha $(BUILD_DIR)/final.def
 # ----------------------------------------------------------------------------
 
 # One session a corner, run one after another
-$(STAMP_DIR)/views.sha: $(STAMP_DIR)/6_3_final.sha flow/views.tcl $(SDC_FILES) FORCE
+$(STAMP_DIR)/views.sha: $(STAMP_DIR)/6_5_final.sha flow/views.tcl $(SDC_FILES) FORCE
 	$(call update_stamp,$(VIEW_CORNERS))
 
 $(VIEW_DIR)/mpv.lef: $(STAMP_DIR)/views.sha $(BUILD_DIR)/final.odb

@@ -39,6 +39,38 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
+report_stage_slack 6_1_before
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Setup met on placement estimates came out 128 ps short once extracted
+# (run S4.13), and the global route's own parasitics still read about 70 ps
+# optimistic, so setup is repaired here with that margin before the
+# detailed router fixes the wires.
+# Buffers that repair_design puts on nets across a macro can stand 30 um
+# from the nearest row, beyond the legalizer's default reach (DPL-0036).
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_slack 6_1_setup
+
+# Hold is repaired outside the incremental route, which reroutes after
+# every buffer (it had placed none after 25 minutes), and the design is then
+# routed again whole.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement -max_displacement {100 100}
+check_placement
+global_route \
+  -congestion_report_file $report_dir/6_1_congestion.rpt \
+  -congestion_iterations  $::env(GROUTE_ITERATIONS) \
+  -allow_congestion \
+  -verbose
+estimate_parasitics -global_routing
 report_stage_slack 6_1_groute
 save_stage 6_1_groute
 
