@@ -2,7 +2,7 @@
 # pnr.mk  Floorplan, grid, placement and global route stages
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place groute grid-ir check-floorplan update-feeds check-feeds clean-pnr
+.PHONY: floorplan place groute grid-ir check-floorplan update-feeds check-feeds clean-pnr picture
 
 STAMP_DIR   = $(BUILD_DIR)/stamps
 OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -111,6 +111,13 @@ $(BUILD_DIR)/4_groute.odb: $(STAMP_DIR)/4_groute.sha $(BUILD_DIR)/3_4_dpl.odb
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed database
 # ----------------------------------------------------------------------------
+
+# Placement picture by unit, with the macros labelled and the grid shown
+picture: $(REPORT_DIR)/mpv_placement.png
+
+$(REPORT_DIR)/mpv_placement.png: $(BUILD_DIR)/3_4_dpl.odb scripts/layout_picture.tcl
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	PICTURE_ODB=$< PICTURE_PNG=$@ $(OPENROAD) -gui scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 check-floorplan: $(BUILD_DIR)/3_4_dpl.odb
 	@mkdir -p $(LOG_DIR)
