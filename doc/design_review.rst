@@ -11,7 +11,8 @@ Ribwort-MPV verifier slice: design review
 
 The faults found in the plan are listed below, each with its failing case, its
 severity, the fix now in the specification and the testbench run or script
-that covers it. Rows R16 to R20 were found on a second reading of the plan.
+that covers it. Rows R16 to R20 were found on a second reading of the plan,
+and rows R21 to R27 in the first routed signoff.
 Section numbers refer to the design specification unless the interface
 specification is named.
 A run name is a run of the testbench ``mpv_tb``.
@@ -212,3 +213,73 @@ A run name is a run of the testbench ``mpv_tb``.
        the 25% share (sections 10.2 and 11.4).
      - flow/grid_ir.tcl, scripts/check_floorplan.tcl (placement),
        scripts/strap_share.tcl
+   * - R21
+     - The SRAM clocks were not gated, although the queues are specified
+       with clock gates. The macros' timing model charges about 2.9 mW of
+       clock-pin power each at 1.0667 GHz whether or not ce_in is asserted,
+       so 63 of the 127.5 mW of the first routed signoff was SRAM.
+     - Serious
+     - Each SRAM wrapper gates its macro clock with the chip enable through
+       mpv_clock_gate. The gates leave the clock while the tree is built and
+       are hung beside each macro's clock pin on a tap near the register
+       mean (sections 6 and 12.1).
+     - Bench, coverage and mutants (run S5.1), the queue-write assertions
+       (make check-assertions), signoff power and ir (run S5.5).
+   * - R22
+     - The grid was sized for 71 mW, and the workload drew 127.5 mW and
+       dropped 7.25% on VSS and 7.08% on VDD, worst in the band under node
+       queue 0 where the M7 pitch is 9.72 um.
+     - Serious
+     - The power budget is taken from the measured power by unit, and three
+       attempts are recorded: the load cut at its cause (R21), M7 at the
+       share cap wherever the voltage map shows current, and the ring's
+       current brought nearer the feed edges (section 11).
+     - signoff ir on attempts 1 and 3 (runs S5.5 and S5.8); attempt 2 has no
+       signoff figure yet. Still above 3%, so the item stays in the pending
+       list with its best figure.
+   * - R23
+     - Setup closed at placement (0.0 ps) and failed after routing
+       (-127.7 ps, ring stage 3 to stage 0). The placement estimate of the
+       wires is optimistic on this seven-layer stack.
+     - Serious
+     - Setup is repaired on global-route parasitics with a 60 ps margin
+       before detailed routing, and again on extracted parasitics in the
+       routed ECO stage. The layer RC is fitted against the extracted nets
+       of the route (scripts/rc_fit.py).
+     - The same paths placed, global-routed and extracted, compared in run
+       S5.4; signoff timing (run S5.5).
+   * - R24
+     - Port registers were up to 74.2 ps from the clk_core mean (limit
+       46.9 ps). The result registers came early, the ingress skid
+       registers late, and the late skid clock gave -57.8 ps of hold from
+       in_tdata.
+     - Serious
+     - The skid registers are held beside the in_tdata pins in global
+       placement. Early port leaves get a buffer of their own, and late
+       port banks move their clock gate to an earlier tap (section 12.1).
+     - The flow's clock report (run S5.4), signoff clocks and timing (run
+       S5.5).
+   * - R25
+     - 671 pins were over the 320 ps slew limit at SS, and one clock pin
+       had 80.2 ps of slew, 40 um from the compare clock gate's leaf
+       buffers across node queue 0.
+     - Serious
+     - Clock gates start their branches at the centre of their registers,
+       slow clock edges get a larger driver after the tree, and slew is
+       repaired on global-route and extracted parasitics.
+     - signoff electrical and clocks (run S5.5).
+   * - R26
+     - The routed ECO stage was a trial outside make finish, and the flow's
+       own IR estimate subtracted an unexplained offset of up to 5 V.
+     - Minor
+     - The ECO stage repairs slew, setup and hold on the extracted route
+       and feeds the fill and views, so make rebuilds it. The IR estimate
+       is judged against signoff ir on the same database.
+     - make finish (run S5.4).
+   * - R27
+     - The locked size setting stated a planned 96,000 cells.
+     - Minor
+     - The lock now sets 64,000, so that signoff's ratio of 1.5 bars
+       synthesis at 96,000, twice the planned 48,000, and the outline joined
+       the lock as a die-area goal.
+     - signoff lock and design checks (run S5.5).

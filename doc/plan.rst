@@ -362,8 +362,8 @@ The macros' Liberty views exist only at the typical corner. Signoff derates
 their cell delays by 10% early and late, and every figure that rests on them is
 an estimate. They need about 50 ps of hold on every input at every corner,
 which can take up to about 5,900 hold buffers over the 1,176 macro data inputs.
-These buffers are placed in the channels beside each macro's pin edge. SRAM
-clocks are not gated, because ce_in already stops the macro.
+These buffers are placed in the channels beside each macro's pin edge. Each
+SRAM clock is gated by its chip enable (section 12.1).
 
 7. Clocks
 =========
@@ -377,8 +377,8 @@ early and late.
 Clock      Period    Origin                                Setup  Hold   Sinks
 =========  ========  ====================================  =====  =====  ===============================
 clk_core   937.5 ps  One eighth of the 8,533 MT/s          28 ps  8 ps   About 8,100 flops, 9 SRAM
-                     LPDDR5X rate of the proof store                     clock pins, ROUND_STAGES + 5
-                                                                         clock gates
+                     LPDDR5X rate of the proof store                     clock pins, ROUND_STAGES + 16
+                                                                         clock gates (9 at SRAMs)
 clk_noc    833.3 ps  Fabric clock, 1.2 GHz                 25 ps  8 ps   576 bus flops, 2 synchronizer
                                                                          flops
 scan       10 ns     100 MHz on both clock ports           28 ps  8 ps   Every scan flop
@@ -640,6 +640,15 @@ load also sits toward the feed edges, or if the workload's logic power is well
 below the plan's 35 mW. Signoff takes the logic at the power of the workload
 run, and only the SRAMs at a fixed 4 mW.
 
+The drop grows with the power and with the square of the distance from a
+load to the nearer feed edge. With gated SRAM clocks the workload draws
+108.0 mW (42.1 mW in the SRAMs) and drops 6.19% on VSS at the middle of
+the ring, 70 um from either edge, with M7 at 23.15% of its tracks against
+the 25% cap (run S5.5). The cap leaves at most 8% more M7 conductance, so
+3% needs about 52 mW with this arrangement, or the ring's current within
+about 49 um of an edge. IR is therefore open in the pending list, with the
+three attempts recorded in the runs.
+
 The grid script (``flow/pdn.tcl``) sets the M7 pitch column by column, densest
 over the index queues, dense over the other macros and sparsest over logic.
 The grid analysis (``flow/grid_ir.tcl``) runs on the floorplan with estimated
@@ -654,25 +663,36 @@ same feed points as power sources.
 ----------------
 
 Each clock has one tree from its port, built by the tree builder with BUFx12
-and clock wires estimated on M5. An SRAM clock pin loads 25 fF, as much as
-about 50 flop clock pins, so each gets its own BUFx24 beside the pin, to meet
-the 60 ps clock slew limit. The tree builder balanced such branches
-unevenly (up to 136 ps after the register mean, run S2.7), so the SRAM
-clock pins leave clk_core while the tree is built, and each BUFx24 is then
+and clock wires estimated on M5. Each SRAM clock pin has its own clock gate
+(ICGx4), enabled by the macro's chip enable, because the macro's timing model
+charges about 2.9 mW of clock-pin power at 1.0667 GHz whether or not ce_in is
+asserted. An SRAM clock pin loads 25 fF, as much as about 50 flop clock pins,
+and the tree builder balanced such branches unevenly (up to 136 ps after the
+register mean, run S2.7). The SRAM clock gates therefore leave clk_core while
+the tree is built. Each gate is then placed beside its macro's clock pin and
 hung on the tree net, within 30 um if there is one, whose arrival plus the
-buffer's delay lands nearest 10 ps ahead of the register mean at the slow
-corner; the SRAM inputs need 50 ps of hold at every corner. Long clock
-wires then get repeaters. The clk_noc tree spans the die from west to east,
-and both bus stages are port registers that must sit near its mean
-arrival. Trees built per region of the die, tried first, spread the
-register arrivals over 147 ps, against 107 ps for one tree (run S2.7).
+gate's delay lands nearest 10 ps ahead of the register mean at the slow
+corner, since the SRAM inputs need 50 ps of hold at every corner. Long clock
+wires then get repeaters.
+
+Every other clock gate is moved to the centre of its registers before the
+tree is built, so that its branch starts beside its sinks. Port registers
+(the ingress skid buffer, the result word and the bus stages) must sit within
+5% of the period of their clock's register mean, since the port budgets count
+from it. A leaf net whose port registers land more than 20 ps early gets a
+buffer of its own ahead of them. The clk_noc tree spans the die from west to
+east, and both bus stages are port registers that must sit near its mean
+arrival. Trees built per region of the die, tried first, spread the register
+arrivals over 147 ps, against 107 ps for one tree (run S2.7).
 
 Each round stage has a clock gate on its 1,600 state bits, enabled when a valid
 job enters that stage. Each datapath bank has one too: the skid buffer data,
 the absorb register, the merge head flops, the root compare register and the
 leaf index register. Valid bits, pass counts, counters and tags are never
 gated. A gated valid bit would let one job be copied into every stage of an
-idle ring, and would survive a synchronous reset. SRAM clocks are not gated.
+idle ring, and would survive a synchronous reset. Each SRAM's clock is gated
+by its chip enable, so an idle queue's macros see no clock edge. The macro
+does nothing in a cycle without ce_in, so the gate changes no behaviour.
 
 12.2 Scan
 ---------

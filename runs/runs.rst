@@ -59,6 +59,13 @@ S4.11  253185f  signoff    -127.7 (func SS)        -19,050        -57.8   n/a   
 S4.12  253185f  eco        +0.2 / hold +5.0 (est)  n/a            n/a     n/a       n/a     n/a        n/a         n/a     010_rail_stacks.rst
 S4.13  253185f  signoff    -127.7 (func SS)        -19,050        -57.8   n/a       0       7.25%      9,107       57,489  010_rail_stacks.rst
 S4.14  253185f  drc        n/a                     n/a            n/a     n/a       0       n/a        n/a         n/a     010_rail_stacks.rst
+S5.1   defdb1a  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         49,322  011_closure.rst
+S5.2   defdb1a  groute     -184.2 / -15.8          -4,263         -96.3   0         n/a     n/a        n/a         n/a     011_closure.rst
+S5.3   defdb1a  groute     stopped (DPL-0036)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     011_closure.rst
+S5.4   f3f0972  droute     -87.2 / -11.1           -2,145         -49.6   0         0       n/a        n/a         49,336  011_closure.rst
+S5.5   f3f0972  signoff    -87.2 (func SS)         -2,156         -51.6   n/a       0       6.28%      n/a         n/a     011_closure.rst
+S5.8   f3f0972  placement  0.0 / 0.0               0.0            n/a     0         n/a     13.58%     n/a         53,306  011_closure.rst
+S5.9   f3f0972  eco        not finished            n/a            n/a     n/a       n/a     n/a        n/a         n/a     011_closure.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -107,3 +114,15 @@ those rows were removed (SIGNOFF OPEN). S4.12 is a trial of the routed ECO
 stage on S4.9's route: the resizer's estimate after repair, stopped in its
 detailed route (runs/010). S4.14 is signoff's
 drc check alone with seeds 1 and 2, which draw other windows.
+
+S5.1 is signoff's function levels on the RTL with gated SRAM clocks (cell
+count of its synthesis). S5.2 is the first placement, tree and global route
+of that RTL, timed before repair at global route; its hold repair inside
+the incremental route was stopped. S5.3 is the retry, stopped by the
+legalizer. S5.4 is make finish with the committed flow up to the detailed
+route (timing from the extraction stage). S5.5 is the whole signoff run on
+S5.4's route, filled and written by flow/finish.tcl without the ECO stage
+(a run-time configuration under build/ naming those files), with signoff's
+worst hold over the corners. S5.8 is a placement variant outside the flow
+(ring in two bands) with its signoff IR on a placed design with ideal
+clocks and two router passes. S5.9 is the routed ECO stage on S5.4's route.
