@@ -13,7 +13,7 @@ PIN_ORDER   = flow/mpv.pins
 PNR_SETTINGS = $(DESIGN_NAME) $(SITE) $(TAP_CELL) $(TIELO_CELL) $(BUFFER_CELL) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
                $(DONT_USE_CELLS) $(NUM_THREADS)
-PNR_VIEWS    = $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST) $(TRACKS_TCL) $(RC_TCL) $(SDC_FUNC)
+PNR_VIEWS    = $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST) $(TRACKS_TCL) $(RC_TCL) flow/layer_rc.tcl $(SDC_FUNC)
 
 # Runs one stage script and keeps its log
 define run_stage

@@ -73,6 +73,10 @@ proc read_constraints {} {
     error "$::env(SDC_FUNC) names objects that do not exist:\n  [join $::unmatched "\n  "]"
   }
   source $::env(RC_TCL)
+
+  # Layer RC fitted to the extracted route of run S5.4
+  source flow/layer_rc.tcl
+
   # Clock trunks run on M5 and above, so the platform's 51 ohm/um clock
   # estimate would overstate the tree's delay by a factor of about two.
   set_wire_rc -clock -layer M5
