@@ -640,14 +640,20 @@ load also sits toward the feed edges, or if the workload's logic power is well
 below the plan's 35 mW. Signoff takes the logic at the power of the workload
 run, and only the SRAMs at a fixed 4 mW.
 
-The drop grows with the power and with the square of the distance from a
-load to the nearer feed edge. With gated SRAM clocks the workload draws
-108.0 mW (42.1 mW in the SRAMs) and drops 6.19% on VSS at the middle of
-the ring, 70 um from either edge, with M7 at 23.15% of its tracks against
-the 25% cap (run S5.5). The cap leaves at most 8% more M7 conductance, so
-3% needs about 52 mW with this arrangement, or the ring's current within
-about 49 um of an edge. IR is therefore open in the pending list, with the
-three attempts recorded in the runs.
+The bound follows from the kit's values. A strap pair counted with its
+spacing takes 1.336 um of M7 tracks for 0.544 um of metal per net, so the
+metal share per net is 0.407 times the track share. With R = 0.401 ohm per
+square (12.53 ohm/um at 0.032 um), H = 143.14 um between the feed rows and
+W = 287.28 um, the uniform formula allows P = 8 V W dV s / (R H), which is
+2.40 mW for each percent of M7 tracks, or 59.9 mW at the 25% cap. The
+workload's own load, placed as built, sits a little nearer mid-height than
+a uniform one, and the best pitch per column at 25% allows about 55 mW.
+With gated SRAM clocks the workload draws 108.0 mW (42.1 mW in the SRAMs)
+and drops 6.28% on VDD and 6.19% on VSS at the middle of the ring (run
+S5.5), with M7 at 23.15% of its tracks. With edge feeds and the 25% cap, 3%
+therefore needs about half the power, about half of the M7 tracks, or feeds
+inside the die, which need a layer above M7. IR stays open in the pending
+list, with the three attempts recorded in the runs.
 
 The grid script (``flow/pdn.tcl``) sets the M7 pitch column by column, densest
 over the index queues, dense over the other macros and sparsest over logic.

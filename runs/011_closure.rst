@@ -73,7 +73,7 @@ Run      Attempt                                     IR VDD / VSS            Con
 =======  ==========================================  ======================  =============================
 S4.13    none (ungated SRAM clocks)                  7.08% / 7.25%           routed, 127.5 mW
 S5.5     1: SRAM clocks gated                        6.28% / 6.19%           routed, 108.0 mW
-n/a      2: M7 at the cap where current flows        no signoff figure       prepared, not run (section 6)
+n/a      2: M7 at the cap where current flows        no signoff figure       prepared, not run (section 7)
 S5.8     3: ring in two bands, 30 um apart           13.58% / 13.53%         placed, ideal clocks, two
                                                      (base 14.01% / 13.87%)  router passes
 =======  ==========================================  ======================  =============================
@@ -172,7 +172,27 @@ global-route parasitics and inserted 736 buffers in 323 nets (S5.2); the
 rest are nets whose detailed route is longer than their global route, the
 kind of the drain_left net above. They were not listed one by one.
 
-6. Runs that failed or were left open
+6. Whole signoff of the route
+=============================
+
+S5.5 ran every check on S5.4's route through a run-time configuration
+whose files name build/s5/noeco. It ended::
+
+    SIGNOFF FAIL mpv_noeco (not signed off): 24 passed; failed: ir, slack, clocks, electrical, record
+
+Bench, gatesim (24 of 24, both netlists), coverage, mutants, equivalence,
+rtl, structure, crossings, routing, LVS, DRC (87 of the 435 windows, the
+default draw), grid, power, macros, corners, parasitics and the constraint
+checks pass. record fails only because runs/signoff.csv has no row for the
+run-time configuration's name. With the committed configuration the four
+open classes are those of signoff/pending. The mutants check drew from the
+RTL with the new assertions and passed, with two survivors: 13 (ingress
+index_write, caught by make check-assertions) and 100 (select load_right,
+'!current_pair' stuck at 1 in 'capture_first && !current_pair'), which S5.1
+had set aside as an idle RAM access. No test for survivor 100 was written
+in this session.
+
+7. Runs that failed or were left open
 =====================================
 
 * S5.2: hold repair inside the incremental global route placed no buffer
@@ -195,7 +215,7 @@ kind of the drain_left net above. They were not listed one by one.
   current, was prepared outside the flow and is not recorded with a
   signoff figure here.
 
-7. Figures
+8. Figures
 ==========
 
 =====  =========  =================================  ===========  =============  ========  ==========

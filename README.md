@@ -23,8 +23,9 @@ the VSS drop map of its signoff in doc/mpv_ir.png.
 **Status: not signed off.** The full-size design goes through the whole
 flow to a GDS. The latest whole signoff run (S5.5) judged the detailed
 route of run S5.4 without its ECO stage: bench, gatesim, coverage,
-mutants, equivalence, structure, crossings, routing, LVS, grid, power,
-macros, corners and the constraint checks pass; slack, clocks, electrical
+mutants, equivalence, structure, crossings, routing, LVS, DRC (on the
+deck's 87 sampled windows), grid, power, macros, corners and the constraint
+checks pass; slack, clocks, electrical
 and IR are open, each in signoff/pending with its figure. The routed ECO
 stage is chained into `make finish`, but its run on S5.4 did not finish in
 the session (runs/011_closure.rst).
@@ -55,6 +56,7 @@ run through the flow yet.
 | Slew, capacitance, fanout at every corner | no miss | 281 slew misses at SS (worst 815 ps), 67 at TT, 33 at FF; 1 capacitance miss | S5.5 | open |
 | Global-route overflow | 0 | 0 on the clocked design | S5.4, f3f0972 | met |
 | Routing | clean | no router marker after the tenth pass | S5.4, S5.5 | met |
+| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S5.5 | met on the sampled windows |
 | LVS | clean | passes | S5.5 | met |
 | Static IR drop per rail | at most 3% | 6.28% VDD, 6.19% VSS at 108.0 mW (was 7.25% at 127.5 mW) | S5.5 | open |
 | Starting utilization | 46% | 45.95% | S5.4 | met |
