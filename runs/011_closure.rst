@@ -189,8 +189,11 @@ open classes are those of signoff/pending. The mutants check drew from the
 RTL with the new assertions and passed, with two survivors: 13 (ingress
 index_write, caught by make check-assertions) and 100 (select load_right,
 '!current_pair' stuck at 1 in 'capture_first && !current_pair'), which S5.1
-had set aside as an idle RAM access. No test for survivor 100 was written
-in this session.
+had set aside as an idle RAM access. An assertion that each capture loads
+exactly one half of the absorb register was tried against survivor 100 and
+never fired in the directed, random, mixed, workload, faults and stall runs,
+since no test reaches a pair job with its sibling on the left. It was not
+kept, and survivor 100 has no test that catches it.
 
 7. Runs that failed or were left open
 =====================================
