@@ -273,9 +273,11 @@ A run name is a run of the testbench ``mpv_tb``.
        own IR estimate subtracted an unexplained offset of up to 5 V.
      - Minor
      - The ECO stage repairs slew, setup and hold on the extracted route
-       and feeds the fill and views, so make rebuilds it. The IR estimate
-       is judged against signoff ir on the same database.
-     - make finish (run S5.4).
+       and feeds the fill and views, so make rebuilds it. The offset was the
+       timer's own default-activity power, which the drop solver adds when
+       Liberty is loaded; the estimate now loads none.
+     - make finish (run S5.4), flow/grid_ir.tcl. The ECO stage's run did
+       not finish in the session, so it stays open in the pending list.
    * - R27
      - The locked size setting stated a planned 96,000 cells.
      - Minor

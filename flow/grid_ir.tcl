@@ -9,7 +9,11 @@ if {[info exists ::env(IR_STAGE)]} {
 } else {
   set ir_stage 2_3_pdn
 }
-load_stage $ir_stage
+
+# No Liberty is read. With Liberty loaded the solver adds the timer's own
+# power of every instance (default activity, about 1.8 W on the placed
+# design) to the power set here, and that was the offset of run S1.3.
+read_db $build_dir/$ir_stage.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -17,10 +21,17 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Every SRAM draws 4 mW. The logic draws 35 mW in all, shared out by cell
-# area, so the current follows where the cells are placed.
+# area, so the current follows where the cells are placed. IR_MACRO_MW and
+# IR_LOGIC_MW set other figures, such as those of signoff's power check.
 set supply      0.7
 set macro_power 4.0e-3
 set logic_power 35.0e-3
+if {[info exists ::env(IR_MACRO_MW)]} {
+  set macro_power [expr {1e-3 * $::env(IR_MACRO_MW)}]
+}
+if {[info exists ::env(IR_LOGIC_MW)]} {
+  set logic_power [expr {1e-3 * $::env(IR_LOGIC_MW)}]
+}
 
 # Before placement the cells get a quick placement in this session only,
 # which is not written back.
@@ -49,8 +60,14 @@ foreach inst [$block getInsts] {
 }
 # The power is set on the instance object, because set_pdnsim_inst_power
 # finds an instance by a name pattern and misses escaped names such as
-# state_q\\[12\\]. An instance left out would get the timer's own estimate.
+# state_q\\[12\\]. An instance left out draws nothing.
 set scene [sta::cmd_scene]
+foreach inst [macro_instances] {
+  psm::set_inst_power $inst $scene $macro_power
+}
+foreach {inst area} $logic {
+  psm::set_inst_power $inst $scene [expr {$logic_power * $area / $logic_area}]
+}
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -76,11 +93,6 @@ close $stream
 # Analysis
 # ----------------------------------------------------------------------------
 
-# On this grid the solver returns node voltages that move away from the
-# supply even with every instance at zero power (a few hundred mV at the
-# floorplan). The network is linear, so the drop caused by the estimated
-# currents is taken as the difference between a solve with them and one
-# with none, node by node.
 proc instance_voltages {path} {
   set voltages {}
   set stream [open $path r]
@@ -102,44 +114,25 @@ proc instance_voltages {path} {
   return $voltages
 }
 
-proc set_powers {scale} {
-  foreach inst [$::block getInsts] {
-    psm::set_inst_power $inst $::scene 0.0
-  }
-  foreach inst [macro_instances] {
-    psm::set_inst_power $inst $::scene [expr {$scale * $::macro_power}]
-  }
-  foreach {inst area} $::logic {
-    psm::set_inst_power $inst $::scene [expr {$scale * $::logic_power * $area / $::logic_area}]
-  }
-}
-
 set channel [open $report_dir/grid_ir.$ir_stage.txt w]
 puts $channel "Static IR drop of the grid, $ir_stage, fed at the M7 strap ends on the north and south edges"
 puts $channel ""
-puts $channel [format "%-28s %8.1f mW" "macros, 4 mW each" [expr {1e3 * $macro_power * [llength [macro_instances]]}]]
+puts $channel [format "%-28s %8.1f mW" "macros, [format %.1f [expr {1e3 * $macro_power}]] mW each" [expr {1e3 * $macro_power * [llength [macro_instances]]}]]
 puts $channel [format "%-28s %8.1f mW over %d cells" "logic, by cell area" [expr {1e3 * $logic_power}] [expr {[llength $logic] / 2}]]
 puts $channel [format "%-28s %8.3f V" "supply" $supply]
 puts $channel ""
-puts $channel [format "%-5s %10s %8s %10s %6s  %s" net worst_mV worst_% offset_mV feeds location]
+puts $channel [format "%-5s %10s %8s %6s  %s" net worst_mV worst_% feeds location]
 set worst 0.0
 foreach net_name {VDD VSS} {
-  set_powers 0.0
-  analyze_power_grid -net $net_name -voltage_file $report_dir/grid_ir.$ir_stage.$net_name.unloaded.csv
-  set unloaded [instance_voltages $report_dir/grid_ir.$ir_stage.$net_name.unloaded.csv]
-  set_powers 1.0
   analyze_power_grid -net $net_name -voltage_file $report_dir/grid_ir.$ir_stage.$net_name.voltage.csv
   set loaded [instance_voltages $report_dir/grid_ir.$ir_stage.$net_name.voltage.csv]
 
-  set drop   0.0
-  set offset 0.0
-  set where  ""
-  set sign   [expr {$net_name eq "VDD" ? 1.0 : -1.0}]
+  set drop  0.0
+  set where ""
+  set base  [expr {$net_name eq "VDD" ? $supply : 0.0}]
   dict for {name entry} $loaded {
     lassign $entry voltage x y
-    set base [lindex [dict get $unloaded $name] 0]
-    set value [expr {$sign * ($base - $voltage)}]
-    set offset [expr {max($offset, abs($base - ($net_name eq "VDD" ? $supply : 0.0)))}]
+    set value [expr {abs($base - $voltage)}]
     if {$value > $drop} {
       set drop  $value
       set where "$name ($x, $y)"
@@ -148,12 +141,10 @@ foreach net_name {VDD VSS} {
   set feeds   [llength [[$block findBTerm $net_name] getBPins]]
   set percent [expr {100.0 * $drop / $supply}]
   set worst   [expr {max($worst, $percent)}]
-  puts $channel [format "%-5s %10.2f %8.2f %10.1f %6d  %s" $net_name [expr {1e3 * $drop}] $percent [expr {1e3 * $offset}] $feeds $where]
-  puts [format "ir: %s worst drop %.2f mV (%.2f%%) at %s, unloaded offset %.1f mV" $net_name [expr {1e3 * $drop}] $percent $where [expr {1e3 * $offset}]]
+  puts $channel [format "%-5s %10.2f %8.2f %6d  %s" $net_name [expr {1e3 * $drop}] $percent $feeds $where]
+  puts [format "ir: %s worst drop %.2f mV (%.2f%%) at %s" $net_name [expr {1e3 * $drop}] $percent $where]
 }
 puts $channel ""
-puts $channel "The offset column is the largest departure from the supply with no current"
-puts $channel "drawn at all, which the solver reports on this grid and which is taken out."
 puts $channel [format "limit 3.00 %%, worst %.2f %%" $worst]
 close $channel
 

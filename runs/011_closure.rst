@@ -95,6 +95,15 @@ needs either about 52 mW with the present arrangement (108 mW x 3/6.19) or
 the ring's current within about 49 um of an edge (70 um x sqrt(3/6.19)).
 IR stays open.
 
+The flow's own estimate (flow/grid_ir.tcl) used to subtract an offset of
+up to 5 V that it read with no load. Its cause: with Liberty loaded, the
+drop solver adds the timer's own power of every instance at default
+activity (about 1.8 W on the placed design) to the power that the script
+sets. The script now reads no Liberty and subtracts nothing. On a placed
+database of the S5.4 flow (build/s5/placeA) it reads 4.34% on VDD and 4.29%
+on VSS with the plan's 35 mW of logic and 4 mW a macro. It was not compared
+with signoff's ir on the same database at the same power.
+
 3. Setup: placed, global-routed and extracted
 =============================================
 
