@@ -234,9 +234,8 @@ A run name is a run of the testbench ``mpv_tb``.
        attempts are recorded: the load cut at its cause (R21), M7 at the
        share cap wherever the voltage map shows current, and the ring's
        current brought nearer the feed edges (section 11).
-     - signoff ir on attempts 1 and 3 (runs S5.5 and S5.8); attempt 2 has no
-       signoff figure yet. Still above 3%, so the item stays in the pending
-       list with its best figure.
+     - signoff ir on each attempt (runs S5.5, S5.7 and S5.8). Still above
+       3%, so the item stays in the pending list with its best figure.
    * - R23
      - Setup closed at placement (0.0 ps) and failed after routing
        (-127.7 ps, ring stage 3 to stage 0). The placement estimate of the

@@ -73,10 +73,19 @@ Run      Attempt                                     IR VDD / VSS            Con
 =======  ==========================================  ======================  =============================
 S4.13    none (ungated SRAM clocks)                  7.08% / 7.25%           routed, 127.5 mW
 S5.5     1: SRAM clocks gated                        6.28% / 6.19%           routed, 108.0 mW
-n/a      2: M7 at the cap where current flows        no signoff figure       prepared, not run (section 7)
+S5.7     2: M7 at the cap where current flows        5.62% (base 6.71%)      clocked, short route, outside
+                                                                             the flow
 S5.8     3: ring in two bands, 30 um apart           13.58% / 13.53%         placed, ideal clocks, two
                                                      (base 14.01% / 13.87%)  router passes
 =======  ==========================================  ======================  =============================
+
+Attempt 2 (S5.7) set each M7 column's pair pitch by the current that the
+voltage map shows it carrying, on a clocked placement of the S5.4 flow with
+a short route (build/ir_grid, a variant of the grid script outside the
+flow). With M7 at 24.55% and M6 at 13.60% of their tracks it read 5.62%
+against 6.71% for the committed grid on the same database (signoff ir at
+108.6 and 107.1 mW). It is not in the flow yet; its global route and timing
+were not read for this record.
 
 Attempt 3 (S5.8, a placement variant outside the flow) split the ring's
 region into a south band (stages 0 and 1) and a north band (stages 2 and
@@ -223,9 +232,8 @@ kept, and survivor 100 has no test that catches it.
   for over an hour; its result is not in this record. The timing that the
   resizer reported there (+4.2 ps) rested on wire-load estimates for the
   new nets (EST-0027) and is not a figure.
-* Attempt 2 on IR, M7 raised to the cap where the voltage map shows
-  current, was prepared outside the flow and is not recorded with a
-  signoff figure here.
+* Attempt 2 on IR (S5.7) was run outside the flow and is not yet in
+  flow/pdn.tcl.
 
 8. Figures
 ==========

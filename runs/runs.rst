@@ -64,6 +64,7 @@ S5.2   defdb1a  groute     -184.2 / -15.8          -4,263         -96.3   0     
 S5.3   defdb1a  groute     stopped (DPL-0036)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     011_closure.rst
 S5.4   f3f0972  droute     -87.2 / -11.1           -2,145         -49.6   0         0       n/a        n/a         49,336  011_closure.rst
 S5.5   f3f0972  signoff    -87.2 (func SS)         -2,156         -51.6   n/a       0       6.28%      n/a         n/a     011_closure.rst
+S5.7   f3f0972  cts        n/a                     n/a            n/a     n/a       n/a     5.62%      n/a         n/a     011_closure.rst
 S5.8   f3f0972  placement  0.0 / 0.0               0.0            n/a     0         n/a     13.58%     n/a         53,306  011_closure.rst
 S5.9   f3f0972  eco        not finished            n/a            n/a     n/a       n/a     n/a        n/a         n/a     011_closure.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
@@ -123,6 +124,8 @@ legalizer. S5.4 is make finish with the committed flow up to the detailed
 route (timing from the extraction stage). S5.5 is the whole signoff run on
 S5.4's route, filled and written by flow/finish.tcl without the ECO stage
 (a run-time configuration under build/ naming those files), with signoff's
-worst hold over the corners. S5.8 is a placement variant outside the flow
+worst hold over the corners. S5.7 is a grid variant outside the flow (M7
+pitch by column current) with signoff IR on a clocked placement and a
+short route. S5.8 is a placement variant outside the flow
 (ring in two bands) with its signoff IR on a placed design with ideal
 clocks and two router passes. S5.9 is the routed ECO stage on S5.4's route.
