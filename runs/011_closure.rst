@@ -84,8 +84,12 @@ voltage map shows it carrying, on a clocked placement of the S5.4 flow with
 a short route (build/ir_grid, a variant of the grid script outside the
 flow). With M7 at 24.55% and M6 at 13.60% of their tracks it read 5.62%
 against 6.71% for the committed grid on the same database (signoff ir at
-108.6 and 107.1 mW). It is not in the flow yet; its global route and timing
-were not read for this record.
+108.6 and 107.1 mW). Its global route had no overflow, but its detailed
+route stalled at 24 to 30 markers (mostly M6 shorts) after 29 passes, where
+the committed grid converged in 10, so it is not in the flow. About 0.8 of
+the 1.1 points come from keeping the macro stacks within 10 um of the feed
+edges, a gain that rests on signoff's model of each macro's supply pins as
+one node and would be smaller in the real macro.
 
 Attempt 3 (S5.8, a placement variant outside the flow) split the ring's
 region into a south band (stages 0 and 1) and a north band (stages 2 and

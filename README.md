@@ -58,7 +58,7 @@ run through the flow yet.
 | Routing | clean | no router marker after the tenth pass | S5.4, S5.5 | met |
 | DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S5.5 | met on the sampled windows |
 | LVS | clean | passes | S5.5 | met |
-| Static IR drop per rail | at most 3% | 6.28% VDD, 6.19% VSS at 108.0 mW (was 7.25% at 127.5 mW); a grid with M7 set by column current read 5.62% against 6.71% outside the flow | S5.5; S5.7 | open |
+| Static IR drop per rail | at most 3% | 6.28% VDD, 6.19% VSS at 108.0 mW (was 7.25% at 127.5 mW); a grid with M7 set by column current read 5.62% against 6.71% outside the flow, but its detailed route did not converge | S5.5; S5.7 | open |
 | Starting utilization | 46% | 45.95% | S5.4 | met |
 | Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S5.4 | met |
 | Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S4.11, 253185f (`make own-checks`) | met, not rerun on S5 |
