@@ -23,8 +23,9 @@ rising clk_core edge at which both valid and ready are high.
 2. Ports
 ========
 
-The ports are listed below. Budgets count from the mean clock arrival at the
-slice's registers.
+The ports are listed below. Budgets are those of operation and count from the
+mean clock arrival at the slice's registers. Scan shift has its own budgets
+(section 7).
 
 ================  =====  ========  ===========  ========================================
 Port              Dir    Clock     Budget (ps)  Function
@@ -45,12 +46,15 @@ pt_in[287:0]      in     clk_noc   415          Pass-through bus in (west edge)
 pt_out[287:0]     out    clk_noc   415          Pass-through bus out (east edge)
 test_mode         in     static                 0 in operation, 1 in scan
 scan_en           in     static                 Scan shift enable, 0 in operation
-scan_in[15:0]     in     see 7                  Scan chain inputs
-scan_out[15:0]    out    see 7                  Scan chain outputs
+scan_in[14:0]     in     clk_core  281.25       Scan inputs of chains 0 to 14
+scan_out[14:0]    out    clk_core  281.25       Scan outputs of chains 0 to 14
+scan_in[15]       in     clk_noc   250          Scan input of chain 15
+scan_out[15]      out    clk_noc   250          Scan output of chain 15
 ================  =====  ========  ===========  ========================================
 
-in_tready and res_tvalid come from registers. res_tready acts directly on the
-result register, so a word is handed over exactly once however long
+In operation no input reaches in_tready or res_tvalid combinationally. Each is
+the AND of a register and the synchronized core reset. res_tready acts directly
+on the result register, so a word is handed over exactly once however long
 res_tready stays high.
 
 3. Packets
@@ -232,6 +236,10 @@ Root table          Root load, root read                    Never meet, because 
                                                             its top hash is issued
 ==================  ======================================  ==========================
 
+Each macro's clock is gated by its chip enable, and a macro sees a clock edge
+only in a cycle that accesses it. A macro does nothing in a cycle without its
+chip enable, and the gate changes no behaviour at the ports.
+
 A level's child read of node-queue entry k waits until the digest of entry k
 has been written, so a level can start while the last hashes of the level
 below are still in the ring. A top-level hash is issued only when the result
@@ -289,10 +297,17 @@ behaves as in 6.1 or 6.2 for its own reset.
 7. Test modes
 =============
 
-With test_mode high, every clock gate is open and each reset synchronizer is
-bypassed, so rst_core_n and rst_noc_n act directly as the synchronous clears
-of their domains. With scan_en high as well, the scan flops shift. Chains 0
-to 14 are clocked by clk_core and chain 15 by clk_noc. Each scan flop has an
-inverting output, so a chain inverts at every flop. In operation test_mode
-and scan_en are low and scan_out is not used. The scan ports exist in the
-RTL with scan_out held low, and the chains are stitched after placement.
+With test_mode high, every clock gate is open, those of the nine SRAM clocks
+included, and each reset synchronizer is bypassed, so rst_core_n and rst_noc_n
+act directly as the synchronous clears of their domains. With scan_en high as
+well, the scan flops shift. Chains 0 to 14 are clocked by clk_core and chain
+15 by clk_noc. Each scan flop has an inverting output, so a chain inverts at
+every flop. In operation test_mode and scan_en are low and scan_out is not
+used. The scan ports exist in the RTL with scan_out held low, and the chains
+are stitched after placement.
+
+Shift runs a 10 ns scan clock on both clock ports. Every port then has 30% of
+that period (3,000 ps) in and out, counted from the mean arrival of its clock.
+The ingress, result, rst_core_n and chains 0 to 14 count from clk_core, and
+the bus, rst_noc_n and chain 15 from clk_noc. With the synchronizers bypassed
+the reset ports are timed as synchronous inputs.

@@ -123,3 +123,10 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 export GROUTE_ITERATIONS      ?= 30
 export GROUTE_SETUP_MARGIN    ?= 60
 export DROUTE_END_ITER        ?=
+
+# Routed ECO: setup and hold margins of its repair on extracted parasitics,
+# and how far along its row a changed cell takes its neighbours' nets with
+# it into the reroute
+export ECO_SETUP_MARGIN       ?= 10
+export ECO_HOLD_MARGIN        ?= 5
+export ECO_REACH_UM           ?= 0.0

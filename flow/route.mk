@@ -22,7 +22,6 @@ cts:    $(BUILD_DIR)/5_2_post_cts.odb
 route:  $(BUILD_DIR)/6_2_droute.odb
 eco:    $(BUILD_DIR)/6_4_eco.odb
 finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
-views:  $(VIEW_DIR)/mpv.lef $(VIEW_DIR)/mpv.gds
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -67,7 +66,7 @@ $(BUILD_DIR)/6_2_droute.spef: $(STAMP_DIR)/6_3_extract.sha $(BUILD_DIR)/6_2_drou
 	$(call run_route_stage,flow/extract.tcl,6_3_extract)
 
 $(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco.tcl FORCE
-	$(call update_stamp)
+	$(call update_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REACH_UM))
 
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/6_2_droute.spef
 	$(call run_route_stage,flow/eco.tcl,6_4_eco)
@@ -92,22 +91,97 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha $(BUILD_DIR)/final.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session a corner, run one after another
-$(STAMP_DIR)/views.sha: $(STAMP_DIR)/6_5_final.sha flow/views.tcl $(SDC_FILES) FORCE
+.PHONY: check-views clean-views
+
+# Layout with fill, LEF abstract, netlists for LVS and for timing, SPEF and
+# Liberty timing model at each corner with the model's check, the SDC of each
+# mode, the pin order and the stack set-up script
+VIEW_TIMING   = $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEW_DIR)/,mpv_$(corner).spef mpv_$(corner).lib model_check_$(corner).txt))
+VIEW_SDCS     = $(addprefix $(VIEW_DIR)/,$(notdir $(SDC_FILES)))
+VIEW_FILES    = $(VIEW_DIR)/mpv.gds $(VIEW_DIR)/mpv.lef $(VIEW_DIR)/mpv_lvs.v $(VIEW_DIR)/mpv.v \
+                $(VIEW_TIMING) $(VIEW_SDCS) $(VIEW_DIR)/mpv.pins $(VIEW_DIR)/stack.tcl
+VIEW_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+views: $(VIEW_FILES)
+
+# One OpenROAD session a corner, run one after another. The SPEF of every
+# corner comes from the kit's one set of extraction rules.
+$(STAMP_DIR)/views.sha: $(STAMP_DIR)/6_5_final.sha flow/views.tcl $(ROUTE_SETUP) flow/layer_rc.tcl $(SDC_FUNC) \
+    $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(VIEW_RC_RULES) FORCE
 	$(call update_stamp,$(VIEW_CORNERS))
 
-$(VIEW_DIR)/mpv.lef: $(STAMP_DIR)/views.sha $(BUILD_DIR)/final.odb
-	@mkdir -p $(VIEW_DIR)
+$(VIEW_TIMING) &: $(STAMP_DIR)/views.sha $(BUILD_DIR)/final.odb
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	  VIEW_SET=timing VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	  grep -E '^views:' $(LOG_DIR)/views_$$corner.log; \
 	done
-	cp $(SDC_FILES) $(VIEW_DIR)/
-	cp $(BUILD_DIR)/final.v $(VIEW_DIR)/mpv.v
 
-$(VIEW_DIR)/mpv.gds: $(BUILD_DIR)/final.gds
+# LEF abstract and the power-connected netlist, in a session of their own
+$(STAMP_DIR)/views_physical.sha: $(STAMP_DIR)/6_5_final.sha flow/views.tcl $(ROUTE_SETUP) FORCE
+	$(call update_stamp)
+
+$(VIEW_DIR)/mpv.lef $(VIEW_DIR)/mpv_lvs.v &: $(STAMP_DIR)/views_physical.sha $(BUILD_DIR)/final.odb
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW_SET=physical $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_physical.log 2>&1 || { tail -30 $(LOG_DIR)/views_physical.log; exit 1; }
+	@grep -E '^views:' $(LOG_DIR)/views_physical.log
+
+# Copies of the layout, the timing netlist, the pin order and the stack
+# set-up script, and the SDC of each mode under a header for the top
+$(STAMP_DIR)/views_files.sha: $(STAMP_DIR)/gds.sha $(STAMP_DIR)/6_5_final.sha $(SDC_FILES) flow/mpv.pins flow/stack.tcl FORCE
+	$(call update_stamp)
+
+$(VIEW_DIR)/mpv.gds: $(STAMP_DIR)/views_files.sha $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+	cp $(BUILD_DIR)/final.gds $@
+
+$(VIEW_DIR)/mpv.v: $(STAMP_DIR)/views_files.sha $(BUILD_DIR)/final.v
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD_DIR)/final.v $@
+
+$(VIEW_DIR)/mpv.pins: $(STAMP_DIR)/views_files.sha
+	@mkdir -p $(VIEW_DIR)
+	cp flow/mpv.pins $@
+
+$(VIEW_DIR)/stack.tcl: $(STAMP_DIR)/views_files.sha
+	@mkdir -p $(VIEW_DIR)
+	cp flow/stack.tcl $@
+
+VIEW_SDC_NOTE = \
+  '\# ----------------------------------------------------------------------------' \
+  '\# Hand-off view of the mode file below, as the block was signed off with it' \
+  '\# ----------------------------------------------------------------------------' \
+  '\#' \
+  '\# A top that times the block from its netlist and SPEF applies the file to the' \
+  '\# block and replaces the lines that stand for the surroundings with its own:' \
+  '\#   create_clock                       the top'"'"'s clocks reach clk_core and clk_noc' \
+  '\#   set_clock_uncertainty              the top'"'"'s jitter and skew margins' \
+  '\#   set_driving_cell, set_load         the real drivers and loads at the ports' \
+  '\#   set_input_delay, set_output_delay  the port budgets, which the top'"'"'s own' \
+  '\#                                      paths must meet; they count from the mean' \
+  '\#                                      clock arrival at the block'"'"'s registers' \
+  '\#   set_timing_derate (all cells)      the top'"'"'s on-chip variation' \
+  '\#   the sign-off arrival procedures    sourced for the port budgets only' \
+  '\# It keeps set_case_analysis (the mode), the macro derates and the reset' \
+  '\# exceptions (set_max_delay, set_false_path -hold), written at the top' \
+  '\# through the block'"'"'s reset pins.' \
+  '\# The Liberty timing models are written in the functional mode alone, from' \
+  '\# mpv_func.sdc less set_driving_cell. Scan shift is timed at the top from the' \
+  '\# netlist and SPEF with mpv_shift.sdc.' \
+  ''
+
+$(VIEW_SDCS): $(VIEW_DIR)/%.sdc: $(STAMP_DIR)/views_files.sha
+	@mkdir -p $(VIEW_DIR)
+	{ printf '%s\n' $(VIEW_SDC_NOTE); cat $(filter %/$*.sdc,$(SDC_FILES)); } > $@
+
+# Agreement of the views on ports, directions, edges and layers. No view is a
+# prerequisite, so that the check can't start a stage, and a missing view
+# fails it.
+check-views:
+	$(PYTHON) scripts/check_views.py $(VIEW_DIR) --source-pins flow/mpv.pins
+
+clean-views:
+	rm -rf $(VIEW_DIR) $(STAMP_DIR)/views.sha $(STAMP_DIR)/views_physical.sha $(STAMP_DIR)/views_files.sha
 
 clean-route:
 	rm -rf $(STAMP_DIR)/5_*.sha $(STAMP_DIR)/6_*.sha $(STAMP_DIR)/gds.sha $(STAMP_DIR)/views.sha $(VIEW_DIR) \

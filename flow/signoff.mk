@@ -3,13 +3,14 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff own-checks check-own-faults
-.PHONY: own-floorplan own-vt-share own-gds-layers own-scan own-reset own-reset-netlist own-latency
+.PHONY: own-floorplan own-vt-share own-gds-layers own-scan own-reset own-reset-netlist own-latency own-views
 
 OWN_DIR       = build/own_checks
 OWN_ODB      ?= $(BUILD_DIR)/final.odb
 OWN_GDS      ?= $(BUILD_DIR)/final.gds
 OWN_NETLIST  ?= $(BUILD_DIR)/final.v
-OWN_CHECKS   ?= floorplan vt-share gds-layers scan reset reset-netlist latency
+OWN_VIEWS    ?= $(BUILD_DIR)/views
+OWN_CHECKS   ?= floorplan vt-share gds-layers scan reset reset-netlist latency views
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 GDS_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 SIGNOFF_OUT   = build/signoff/mpv
@@ -23,7 +24,11 @@ SIGNOFF_LOG   = $(OWN_DIR)/signoff.log
 # signoff/pending. Every own check runs whatever the sign-off verdict is.
 # The sign-off run and the own checks sit on separate lines, because make -n
 # still runs any line that holds $(MAKE).
-signoff:
+# The run reads the final database, GDS, netlists and views, so they are
+# brought up to date first, from synthesis on if need be
+SIGNOFF_BUILD ?= views
+
+signoff: $(SIGNOFF_BUILD)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/signoff.status $(OWN_DIR)/own_checks.status
 	@echo "signoff run $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOG)"
@@ -84,6 +89,10 @@ own-reset-netlist:
 own-latency:
 	$(MAKE) --no-print-directory check-latency CHECK_DIR=$(OWN_DIR)/checks
 
+# Agreement of the hand-off views that make views writes
+own-views:
+	$(MAKE) --no-print-directory check-views VIEW_DIR=$(OWN_VIEWS)
+
 # ----------------------------------------------------------------------------
 # Own checks on bad inputs
 # ----------------------------------------------------------------------------
@@ -116,6 +125,17 @@ check-own-faults:
 	$(call fault_case,gds-empty,$(PYTHON) scripts/gds_layers.py --tech $(GDS_TECH) $(FAULT_DIR)/empty.gds,fails,gds_layers: FAIL .*no shapes)
 	$(call fault_case,gds-missing,$(PYTHON) scripts/gds_layers.py --tech $(GDS_TECH) $(FAULT_DIR)/missing.gds,fails,gds_layers: FAIL no GDS)
 	$(call fault_case,own-checks-runner,$(MAKE) --no-print-directory own-checks OWN_DIR=$(FAULT_DIR)/runner OWN_CHECKS="gds-layers vt-share" OWN_ODB=$(FAULT_ODB) OWN_GDS=$(FAULT_DIR)/m8.gds,fails,^vt-share +PASS)
-	$(call fault_case,signoff-error,$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=$(FAULT_DIR)/missing.toml SIGNOFF_OUT=$(FAULT_DIR)/signoff OWN_DIR=$(FAULT_DIR)/signoff_run OWN_CHECKS=vt-share OWN_ODB=$(FAULT_ODB),fails,^signoff +SIGNOFF ERROR)
+	$(call fault_case,signoff-error,$(MAKE) --no-print-directory signoff SIGNOFF_BUILD= SIGNOFF_CONFIG=$(FAULT_DIR)/missing.toml SIGNOFF_OUT=$(FAULT_DIR)/signoff OWN_DIR=$(FAULT_DIR)/signoff_run OWN_CHECKS=vt-share OWN_ODB=$(FAULT_ODB),fails,^signoff +SIGNOFF ERROR)
+	$(PYTHON) tests/own_checks/write_views.py $(FAULT_DIR)/views
+	$(call fault_case,views-clean,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/clean --source-pins $(FAULT_DIR)/views/source.pins,passes,check_views: PASS 11 signal ports)
+	$(call fault_case,views-edge,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/edge,fails,din\[2\]: LEF shape on M4 .* is not on the west edge)
+	$(call fault_case,views-layer,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/layer,fails,dout\[1\]: LEF shape on M3 .* the pin order gives M4)
+	$(call fault_case,views-direction,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/direction,fails,rst_n: direction differs: .*output in mpv_slow.lib)
+	$(call fault_case,views-missing,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/missing,fails,mpv_fast.lib: no such file)
+	$(call fault_case,views-unparsed,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/unparsed,fails,mpv.lef line [0-9]+: cannot read .WIDGET 3 ;.)
+	$(call fault_case,views-empty,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/empty,fails,mpv.v: no signal port)
+	$(call fault_case,views-bus,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/bus,fails,din\[3\]: missing from mpv_typical.lib)
+	$(call fault_case,views-copy,$(PYTHON) scripts/check_views.py $(FAULT_DIR)/views/copy --source-pins $(FAULT_DIR)/views/source.pins,fails,mpv.pins differs from)
+	$(call fault_case,views-runner,$(MAKE) --no-print-directory own-checks OWN_DIR=$(FAULT_DIR)/views_runner OWN_CHECKS=views OWN_VIEWS=$(FAULT_DIR)/views/missing,fails,^views +FAIL +check_views: FAIL)
 	@test ! -s $(FAULT_DIR)/unexpected
 	@echo "check-own-faults: every case as expected"

@@ -57,8 +57,8 @@ reason = "scan chains are stitched after placement, and the RTL ties scan_out lo
 # ----------------------------------------------------------------------------
 
 # A scan flop times its SI pin whatever scan_en is, so the chain ends keep a
-# budget in operation too: 30% of the slower clock's period, the same share as
-# in shift.
+# budget in operation too: 30% of the shorter period (clk_noc, 833.3 ps), the
+# same share as in shift.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
