@@ -124,9 +124,6 @@ export GROUTE_ITERATIONS      ?= 30
 export GROUTE_SETUP_MARGIN    ?= 60
 export DROUTE_END_ITER        ?=
 
-# Routed ECO: setup and hold margins of its repair on extracted parasitics,
-# and how far along its row a changed cell takes its neighbours' nets with
-# it into the reroute
+# Routed ECO: setup and hold margins of its repair on extracted parasitics
 export ECO_SETUP_MARGIN       ?= 10
 export ECO_HOLD_MARGIN        ?= 5
-export ECO_REACH_UM           ?= 0.0

@@ -65,11 +65,14 @@ $(STAMP_DIR)/6_3_extract.sha: $(STAMP_DIR)/6_droute.sha flow/extract.tcl FORCE
 $(BUILD_DIR)/6_2_droute.spef: $(STAMP_DIR)/6_3_extract.sha $(BUILD_DIR)/6_2_droute.odb
 	$(call run_route_stage,flow/extract.tcl,6_3_extract)
 
-$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco.tcl FORCE
-	$(call update_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REACH_UM))
+# Functional repair in one session, then shift-mode hold and the route in
+# another, since one session holds one set of constraints
+$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco_setup.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_SHIFT) FORCE
+	$(call update_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/6_2_droute.spef
-	$(call run_route_stage,flow/eco.tcl,6_4_eco)
+	$(call run_route_stage,flow/eco.tcl,6_4_eco_func)
+	$(call run_route_stage,flow/eco_route.tcl,6_4_eco)
 
 $(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/6_4_eco.sha flow/finish.tcl FORCE
 	$(call update_stamp)

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl  Shift-mode hold repair and route of the ECO
+# ----------------------------------------------------------------------------
+
+source flow/eco_setup.tcl
+
+load_route_stage 6_4_eco_func
+set ::clock_tree_built 1
+
+# Scan shift times each reset port as a synchronous input from the mean
+# clock arrival, where the functional constraints waive its hold, so hold
+# is repaired again in shift mode. Paths between registers meet hold in
+# both modes alike after the functional repair.
+set ::env(SDC_FUNC) $::env(SDC_SHIFT)
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_eco_routing_layers
+
+estimate_parasitics -placement
+read_spef $build_dir/6_4_eco_input.spef
+report_stage_slack 6_4_shift_before
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+
+record_placement place_before
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+report_stage_slack 6_4_shift_repaired
+legalize_changed_cells place_before
+global_route -end_incremental
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Every wire is routed again from the guides, which the incremental routes
+# kept for every net the repair left alone. A route that kept the other
+# wires stopped twice on a scan-enable pin with no free access point
+# (DRT-1231, trials S6.1 to S6.3).
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -verbose 1
+
+set markers 0
+if {[file exists $report_dir/6_4_eco_drc.rpt]} {
+  set channel [open $report_dir/6_4_eco_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "route: $markers router violations after the ECO route"
+if {![design_is_routed]} {
+  error "6_4_eco: unrouted nets remain"
+}
+
+check_supplies 6_4_eco
+save_stage 6_4_eco
+
+# Shift-mode timing of the new route, extracted after the database is
+# written. The functional timing is reported by the finish stage.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/6_4_eco.spef
+read_spef $build_dir/6_4_eco.spef
+report_stage_slack 6_4_eco_shift
