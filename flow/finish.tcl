@@ -4,7 +4,7 @@
 
 source flow/route_setup.tcl
 
-load_route_stage 6_4_eco
+load_route_stage 6_4_eco2
 set ::clock_tree_built 1
 read_constraints
 
