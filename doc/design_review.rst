@@ -12,7 +12,8 @@ Ribwort-MPV verifier slice: design review
 The faults found in the plan are listed below, each with its failing case, its
 severity, the fix now in the specification and the testbench run or script
 that covers it. Rows R16 to R20 were found on a second reading of the plan,
-and rows R21 to R27 in the first routed signoff.
+rows R21 to R27 in the first routed signoff, and rows R28 to R30 in the
+routed ECO runs.
 Section numbers refer to the design specification unless the interface
 specification is named.
 A run name is a run of the testbench ``mpv_tb``.
@@ -284,3 +285,31 @@ A run name is a run of the testbench ``mpv_tb``.
        synthesis at 96,000, twice the planned 48,000, and the outline joined
        the lock as a die-area goal.
      - signoff lock and design checks (run S5.5).
+   * - R28
+     - Slew was repaired for the last time on the first global route. The
+       hold repair then added 781 buffers and the design was routed again
+       whole, so 281 pins at SS stood over 320 ps at signoff, 107 of 118
+       nets on routes over 1.5 times their pins' tree.
+     - Major
+     - The routed ECO repairs slew and capacitance on the extracted
+       parasitics. Two causes stay in the netlist: one tie cell drives all
+       25 constant outputs, whose port buffers stand 300 um from their pins,
+       and SDFHx1 scan flops, which may not be sized, drive 49 of the long
+       nets.
+     - Run record S6 (slew misses of S5.5 by cause), signoff electrical
+       check (run S6.7).
+   * - R29
+     - The tree's wire repair put a BUFx24 at the source end of a clock net
+       with nine loads 26 um away. Routed, all nine inputs read 143 to 164 ps
+       of slew, and the port registers behind them 91.7 ps after the mean.
+     - Major
+     - The ECO moves a buffer driver of two or more clock loads over the
+       limit to the centre of its loads before it repairs timing.
+     - Signoff clocks check (run S6.7).
+   * - R30
+     - The functional constraints waive hold on the reset ports, which scan
+       shift times as synchronous inputs, and the flow repaired only
+       func, so rst_noc_n missed hold in shift by 38.5 ps.
+     - Minor
+     - The ECO repairs hold a second time in shift mode before it routes.
+     - Signoff slack check in shift (run S6.7).

@@ -86,8 +86,8 @@ Abstract          mpv.lef                             Signal pins, the VDD and V
                                                       and M1 to M7 obstructed
 Netlist           mpv.v                               Timing netlist, without supply pins         ``make finish`` writes final.v, and
                                                                                                   ``make views`` copies it
-Power netlist     mpv_pg.v                            Power-connected netlist, VDD and VSS on     ``make views``
-                                                      every cell and macro
+Power netlist     mpv_lvs.v                           Power-connected netlist, VDD and VSS on     ``make views``, in the session of the
+                                                      every cell and macro                        abstract
 Timing models     mpv_slow.lib, mpv_typical.lib,      Timing models at SS, TT and FF, func mode   ``make views``, one session per corner
                   mpv_fast.lib
 Parasitics        mpv_slow.spef, mpv_typical.spef,    Parasitics of the routed design at SS, TT   ``make views``, in the session of the
@@ -96,7 +96,12 @@ Model SDC         mpv_func_model_slow.sdc,            func constraints without t
                   mpv_func_model_typical.sdc,         from which each timing model is built       corner
                   mpv_func_model_fast.sdc
 Constraints       mpv_func.sdc, mpv_shift.sdc         Constraints of the two modes (section 4)    ``make views`` copies them
+Model check       model_check_slow.txt,               One input arc, one output arc and the       ``make views``, in the session of the
+                  model_check_typical.txt,            clock pin capacitance of the model against  corner
+                  model_check_fast.txt                the block's own timing report
 Pin order         mpv.pins                            Pin order by edge and layer                 ``make views`` copies it
+Stack set-up      stack.tcl                           The script that writes the technology       ``make views`` copies it
+                                                      files above
 ================  ==================================  ==========================================  ==========================================
 
 The kit has one set of extraction rules, which serves every corner. Both SDC
@@ -322,52 +327,50 @@ as their LEF pins.
 10. Sign-off state
 ==================
 
-The block is not signed off. The latest whole sign-off run, S5.5, judged the
-detailed route of run S5.4 without the routed ECO stage. The state of every
-check is listed below with the run that gave its figure. The runs are
-described in the run records.
+The block is not signed off. Release 1.0 is the build of run S6.7, where
+``make signoff`` gave SIGNOFF OPEN with 24 checks passing and every own
+check passing. The state of every check is listed below with the run that
+gave its figure. The runs are described in the run records.
 
 =====================================  ==================  ==========================================  ===========  ===========
 Check                                  Limit               Figure                                      Run          State
 =====================================  ==================  ==========================================  ===========  ===========
-clk_core setup, func, SS               WNS >= 0            -87.2 ps, 54 endpoints (drain_left to       S5.5         Open
-                                                           refill_entry, ring stage 3 to stage 0)
-clk_noc setup, func, SS                WNS >= 0            -11.1 ps in the flow's extraction (reset    S5.4         Open
-                                                           synchronizer to bus stage 2)
-Hold, func                             WNS >= 0            -4.0 ps at SS, -27.8 ps at TT, -51.6 ps at  S5.5         Open
-                                                           FF (265 endpoints, skid registers to the
-                                                           sibling FIFO's data inputs)
-Hold, shift                            WNS >= 0            -38.5 ps at SS from rst_noc_n               S5.5         Open
-Port registers from the clock mean     46.9 ps             49.5 ps, 9 of 585 (result registers late)   S5.5         Open
-Clock slew, register and macro pins    60 ps at TT         Passes                                      S5.5         Met
-Slew, every corner                     320 ps              281 pins over at SS (worst 815 ps), 67 at   S5.5         Open
-                                                           TT, 33 at FF
-Capacitance                            46.1 fF             One register output at 47.5 fF              S5.5         Open
-Workload power                         None                108.0 mW, 42.1 mW of it in the SRAMs        S5.5         Measured
-Static IR drop per rail                3% of 0.7 V         6.28% on VDD and 6.19% on VSS at 108.0 mW,  S5.5         Open
-                                                           worst at (186.0, 70.5) um
-Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S5.4         Met
+Setup, both clocks, both modes         WNS >= 0            +5.0 ps on clk_core at SS, clk_noc +18.4    S6.7         Met
+                                                           ps in the flow's extraction
+Hold, SS and TT, both modes            WNS >= 0            Met                                         S6.7         Met
+Hold, FF, both modes                   WNS >= 0            -1.3 ps on 2 endpoints (skid registers to   S6.7         Open
+                                                           the sibling FIFO's data inputs)
+Port registers from the clock mean     46.9 ps             66.9 ps, 9 of 585 (result registers late)   S6.7         Open
+Clock slew, register and macro pins    60 ps at TT         Passes                                      S6.7         Met
+Slew, every corner                     320 ps              53 pins over at SS (worst 596 ps, constant  S6.7         Open
+                                                           result bits), 18 at TT, 5 at FF
+Capacitance and fanout                 Liberty limits      No miss                                     S6.7         Met
+Workload power                         None                108.7 mW, 42.1 mW of it in the SRAMs        S6.7         Measured
+Static IR drop per rail                3% of 0.7 V         7.15% on VDD and 7.00% on VSS at 108.7 mW,  S6.7         Open
+                                                           worst at (185.8, 77.0) um
+Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S6.4         Met
                                        of M6 and M7
-Global-route overflow                  0                   0 on the clocked design                     S5.4         Met
-Detailed route                         Clean               No router marker after the tenth pass       S5.4, S5.5   Met
-DRC                                    Clean               Clean on 87 of the 435 windows              S5.5         Met on the
+Global-route overflow                  0                   0 on the clocked design                     S6.4         Met
+Detailed route                         Clean               No router marker after each route           S6.4, S6.7   Met
+DRC                                    Clean               Clean on 87 of the 435 windows              S6.7         Met on the
                                                                                                                     sampled
                                                                                                                     windows
-LVS                                    Clean               Passes                                      S5.5         Met
-Starting utilization                   46%                 45.95%                                      S5.4         Met
-Bench, coverage, mutants               Pass                12 of 12 runs, 99.80% of lines, 99.21% of   S5.1, S5.5   Met
-                                                           branches, 29 of 30 and 19 of 20 mutants
-Gate-level simulation                  Pass                24 of 24, both netlists                     S5.5         Met
-Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S5.5         Met
-Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S4.11        Met, not
-                                                                                                                    rerun on S5
-Four-state reset                       No unknown control  RTL and final netlist pass                  S4.11        Met, not
-                                       output                                                                       rerun on S5
-Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S1.2         Met
-Throughput ratio                       1.05                1.0259                                      S5.5         Met
-Routed ECO stage                       Finishes            Did not finish in the session (incremental  S5.9         Open
-                                                           global route over an hour on 15,463 nets)
+LVS                                    Clean               Passes                                      S6.7         Met
+Starting utilization                   46%                 45.95%                                      S6.4         Met
+Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S6.7         Met
+                                                           of branches, 29 of 30 and 19 of 20 mutants
+Gate-level simulation                  Pass                24 of 24, both netlists                     S6.7         Met
+Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S6.7         Met
+Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S6.7         Met
+Four-state reset                       No unknown control  RTL and final netlist pass                  S6.7         Met
+                                       output
+Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S6.7         Met
+Throughput ratio                       1.05                1.0259                                      S6.7         Met
+Views agree                            Pass                941 signal ports and 2 supplies agree       S6.7         Met
 =====================================  ==================  ==========================================  ===========  ===========
 
-The fitted wire RC that now serves every estimate before routing came after
-run S5.4 and has not been run through the flow.
+The Liberty models leave out the constraints' timing derates. A top that
+applies no derate of its own therefore reads the setup and hold checks of
+in_tvalid 9 to 21 ps smaller and the clock-to-output arc of res_tvalid 22
+to 38 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S6.7).
+Without the derates on both sides, model and block agree within 0.8 ps.

@@ -679,7 +679,10 @@ the tree is built. Each gate is then placed beside its macro's clock pin and
 hung on the tree net, within 30 um if there is one, whose arrival plus the
 gate's delay lands nearest 10 ps ahead of the register mean at the slow
 corner, since the SRAM inputs need 50 ps of hold at every corner. Long clock
-wires then get repeaters.
+wires then get repeaters. A repeater that drives two or more loads over the
+clock slew limit on the extracted route is moved to the centre of its loads
+in the routed ECO, since at the source end of its net it clocked the
+registers behind it up to 90 ps late (run S6.4).
 
 Every other clock gate is moved to the centre of its registers before the
 tree is built, so that its branch starts beside its sinks. Port registers
@@ -709,14 +712,14 @@ listed below.
 ========  ========  ===========  ================  ================
 Chains    Clock     Flops each   Scan in           Scan out
 ========  ========  ===========  ================  ================
-0 to 14   clk_core  about 540    scan_in[14:0]     scan_out[14:0]
+0 to 14   clk_core  571 or 572   scan_in[14:0]     scan_out[14:0]
 15        clk_noc   576          scan_in[15]       scan_out[15]
 ========  ========  ===========  ================  ================
 
 Chain 15 holds the bus flops and runs from west to east. The four synchronizer
 flops stay out of the chains. SDFHx1 has only an inverted output, so a chain
 inverts at every flop, and a bit shifted through n flops arrives inverted n
-times. A load of 540 flops takes 5.4 us at 100 MHz. Synthesis maps flops only
+times. A load of 576 flops takes 5.76 us at 100 MHz. Synthesis maps flops only
 to cells that have a scan twin, and the floorplan stage swaps them for SDFHx1
 (``flow/scan_swap.tcl``). The chains are stitched by location after global
 placement by the project's own odb script (``flow/scan_stitch.tcl``), because

@@ -67,6 +67,12 @@ S5.5   f3f0972  signoff    -87.2 (func SS)         -2,156         -51.6   n/a   
 S5.7   f3f0972  cts        n/a                     n/a            n/a     n/a       n/a     5.62%      n/a         n/a     011_closure.rst
 S5.8   f3f0972  placement  0.0 / 0.0               0.0            n/a     0         n/a     13.58%     n/a         53,306  011_closure.rst
 S5.9   f3f0972  eco        not finished            n/a            n/a     n/a       n/a     n/a        n/a         n/a     011_closure.rst
+S6.1   08d467f  eco        stopped (DRT-1231)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     012_eco_views.rst
+S6.2   08d467f  eco        stopped (DRT-1231)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     012_eco_views.rst
+S6.3   08d467f  eco        stopped (DRT-1231)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     012_eco_views.rst
+S6.4   ccb1d82  droute     -119.6 / +15.0          -723           -55.7   0         0       n/a        n/a         49,336  012_eco_views.rst
+S6.5   ccb1d82  eco        stopped (replaced)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     012_eco_views.rst
+S6.6   5f6ecbb  signoff    +11.9 / +21.8           0              -37.7   0         0       7.15%      9,615       n/a     012_eco_views.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -129,3 +135,13 @@ pitch by column current) with signoff IR on a clocked placement and a
 short route. S5.8 is a placement variant outside the flow
 (ring in two bands) with its signoff IR on a placed design with ideal
 clocks and two router passes. S5.9 is the routed ECO stage on S5.4's route.
+
+S6.1 to S6.3 are trials of the routed ECO on S5.4's route outside the
+flow (4 threads, trial versions of flow/eco.tcl that were not committed),
+each stopped by the detailed router on one pin. S6.4 is
+make up to the extraction stage with the flow of ccb1d82 (timing from the
+extraction stage). S6.5 is the first ECO round on S6.4's route with the
+two-session ECO before the clock moves were added (not committed), stopped
+in its detailed route. S6.6 is make views with
+the ECO of 5f6ecbb (one round) and the whole signoff run on its files,
+with signoff's worst hold over the corners and its cell area.

@@ -12,23 +12,25 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of run S5.4 (flow of commit f3f0972),
-written by `flow/finish.tcl`: node queues upright against the north edge,
-the root table north of the sibling FIFO, the sibling FIFO against the south
-edge, index queues in the west corners, the permutation ring east of the
-macros, M7 straps in pink. Its placement, coloured by unit with the macros
-labelled and the grid shown, is in doc/mpv_placed.png (`make picture`), and
-the VSS drop map of its signoff in doc/mpv_ir.png.
+The picture is the routed design of release 1.0 (run S6.7), written by
+`flow/finish.tcl`: node queues upright against the north edge, the root
+table north of the sibling FIFO, the sibling FIFO against the south edge,
+index queues in the west corners, the permutation ring east of the macros,
+M7 straps in pink. Its placement, coloured by unit with the macros labelled
+and the grid shown, is in doc/mpv_placed.png, and the VDD drop map of its
+signoff in doc/mpv_ir.png.
 
-**Status: not signed off.** The full-size design goes through the whole
-flow to a GDS. The latest whole signoff run (S5.5) judged the detailed
-route of run S5.4 without its ECO stage: bench, gatesim, coverage,
-mutants, equivalence, structure, crossings, routing, LVS, DRC (on the
-deck's 87 sampled windows), grid, power, macros, corners and the constraint
-checks pass; slack, clocks, electrical
-and IR are open, each in signoff/pending with its figure. The routed ECO
-stage is chained into `make finish`, but its run on S5.4 did not finish in
-the session (runs/011_closure.rst).
+**Status: release 1.0, not signed off.** `make signoff` on the release
+build (run S6.7) ends SIGNOFF OPEN: 24 checks pass, among them bench,
+gatesim, coverage, mutants, equivalence, structure, crossings, routing,
+LVS, DRC (on the deck's 87 sampled windows), grid, power, macros and the
+constraint checks, and every own check passes. Four stay open, each in
+signoff/pending with its figure: slack (hold 1.3 ps short at FF on two
+endpoints; setup is met), clocks (nine result registers 66.9 ps from the
+clk_core mean against 46.9 ps), electrical (53 slew misses at SS) and IR
+(7.15% against 3%). `signoff run --release` on the same build fails on
+those four (run S6.8). The release record is doc/release.rst, and the
+integration notes for the chip team are doc/integration.rst.
 
 **RTL.** The RTL was frozen at commit 1bbacb2. One change followed, justified
 by the power report of run S4.13: each SRAM clock is gated by its chip
@@ -40,34 +42,33 @@ at commit 0c7ee05. The outline is final: die 287.28 x 143.64 um
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst). S5.4 is `make finish` with the flow of
-commit f3f0972 up to the detailed route; S5.5 is the whole signoff run on
-that route, filled and written by `flow/finish.tcl` without the ECO stage.
-The fitted wire RC of flow/layer_rc.tcl came after S5.4 and has not been
-run through the flow yet.
+[runs/runs.rst](runs/runs.rst). S6.4 is `make` with the flow of commit
+ccb1d82 up to the extracted detailed route; S6.7 is `make signoff` on the
+release build, whose two routed ECO rounds (commit ccb0af3) start from that
+route. S6.8 is `signoff run --release` on the same build.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV | WNS >= 0 | -87.2 ps (54 endpoints), drain_left to refill_entry and ring stage 3 to stage 0; 0.0 ps placed, +6.0 ps after the tree | S5.5; S5.4, f3f0972 | open |
-| clk_noc setup at SS | WNS >= 0 | -11.1 ps in the flow's extraction (reset synchronizer to bus stage 2) | S5.4, f3f0972 | open |
-| Hold at SS, TT and FF, both modes | 0 | -4.0 ps at SS, -27.8 ps at TT, -51.6 ps at FF (265 endpoints); -38.5 ps at SS in shift | S5.5 | open |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 49.5 ps, 9 of 585 (result registers late) | S5.5 | open |
-| Clock slew at register and macro clock pins, TT | 60 ps | passes | S5.5 | met |
-| Slew, capacitance, fanout at every corner | no miss | 281 slew misses at SS (worst 815 ps), 67 at TT, 33 at FF; 1 capacitance miss | S5.5 | open |
-| Global-route overflow | 0 | 0 on the clocked design | S5.4, f3f0972 | met |
-| Routing | clean | no router marker after the tenth pass | S5.4, S5.5 | met |
-| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S5.5 | met on the sampled windows |
-| LVS | clean | passes | S5.5 | met |
-| Static IR drop per rail | at most 3% | 6.28% VDD, 6.19% VSS at 108.0 mW (was 7.25% at 127.5 mW); a grid with M7 set by column current read 5.62% against 6.71% outside the flow, but its detailed route did not converge | S5.5; S5.7 | open |
-| Starting utilization | 46% | 45.95% | S5.4 | met |
-| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S5.4 | met |
-| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S4.11, 253185f (`make own-checks`) | met, not rerun on S5 |
-| Four-state reset, no unknown control output | pass | RTL and final netlist pass | S4.11, 253185f | met, not rerun on S5 |
-| Merge decision | one cycle | 1 cycle a decision | S1.2, 1bbacb2 (`make check-latency`) | met |
-| Node latency, no contention | at most 30 cycles | 28 cycles | S1.2, 1bbacb2 (`make check-latency`) | met |
-| Bench, coverage, mutants | pass | 12/12 runs, 99.80% lines, 99.21% branches, 29/30 and 19/20 mutants | S5.1, S5.5 | pass |
+| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +5.0 ps (clk_core), clk_noc +18.4 ps in the flow's extraction | S6.7, ccb0af3 | met |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | met at SS and TT; -1.3 ps at FF on 2 endpoints (skid registers to the sibling FIFO's data inputs) | S6.7 | open |
+| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 66.9 ps, 9 of 585 (result registers late) | S6.7 | open |
+| Clock slew at register and macro clock pins, TT | 60 ps | passes | S6.7 | met |
+| Slew, capacitance, fanout at every corner | no miss | 53 slew misses at SS (worst 596 ps, constant result bits), 18 at TT, 5 at FF; no capacitance or fanout miss | S6.7 | open |
+| Global-route overflow | 0 | 0 on the clocked design | S6.4, ccb1d82 | met |
+| Routing | clean | no router marker after each route | S6.4, S6.7 | met |
+| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S6.7 | met on the sampled windows |
+| LVS | clean | passes | S6.7 | met |
+| Static IR drop per rail | at most 3% | 7.15% VDD, 7.00% VSS at 108.7 mW; three attempts recorded (runs/011), the best routed figure 6.19% VSS in S5.5 | S6.7; S5.5 | open |
+| Starting utilization | 46% | 45.95% | S6.4 | met |
+| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S6.4 | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S6.7 (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL and final netlist pass | S6.7 | met |
+| Merge decision | one cycle | 1 cycle a decision | S6.7 (`make check-latency`) | met |
+| Node latency, no contention | at most 30 cycles | 28 cycles | S6.7 | met |
+| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.21% branches, 29/30 and 19/20 mutants | S6.7 | pass |
 | Surviving mutants caught by a test | both | both stop the bench on an assertion (`make check-assertions`) | S5.1, 0c7ee05 | met |
-| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,336 | S5.4, f3f0972 | met |
+| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S6.7 (`make check-views`) | met |
+| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,327 | S6.7 | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
@@ -98,13 +99,20 @@ floorplan and scan target check on the placed database, the own checks on
 bad inputs (`make check-own-faults`) and `signoff run --early` on the placed
 database, and prints `N passed, N failed`.
 
-`make finish` runs the flow to the final database, netlist and GDS (the
-routed ECO stage included), and
-`make signoff` runs the whole signoff configuration in both modes and then
-every own check on the final files. Other targets: `make synth`, `make
-floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make
-eco`, `make picture`, `make own-checks`, `make check-reset`, `make
-check-latency`, `make check-scan`, `make check-assertions`.
+`make finish` runs the flow to the final database, netlist and GDS (both
+routed ECO rounds included). `make views` builds the hand-off views in
+build/mpv/views from it (GDS, LEF abstract, netlists for LVS and timing,
+SPEF and a Liberty model at SS, TT and FF, the SDC of each mode, the pin
+order and the stack set-up script), and `make check-views` checks that
+they agree. `make signoff` brings the views up to date, from synthesis on
+if need be, runs the whole signoff configuration in both modes and then
+every own check on the final files. `make stack` writes the seven-layer
+technology files alone; run by hand, `PLATFORM_DIR=$FLOW_HOME/platforms/asap7
+tclsh flow/stack.tcl build/stack` does the same.
+Other targets: `make synth`, `make floorplan`, `make place`, `make
+groute`, `make cts`, `make route`, `make eco`, `make picture`, `make
+own-checks`, `make check-reset`, `make check-latency`, `make check-scan`,
+`make check-assertions`.
 
 ## Layout of the repository
 
@@ -119,5 +127,5 @@ check-latency`, `make check-scan`, `make check-assertions`.
 | flow/ | Stack set-up, synthesis, floorplan, grid, placement, routing scripts |
 | scripts/ | Own target checks |
 | signoff/ | Sign-off configuration, locked limits, pending list |
-| doc/ | Plan, interface specification, design review |
+| doc/ | Plan, interface specification, integration notes, design review, release record |
 | runs/ | Run table and records |
