@@ -235,8 +235,9 @@ A run name is a run of the testbench ``mpv_tb``.
        attempts are recorded: the load cut at its cause (R21), M7 at the
        share cap wherever the voltage map shows current, and the ring's
        current brought nearer the feed edges (section 11).
-     - signoff ir on each attempt (runs S5.5, S5.7 and S5.8). Still above
-       3%, so the item stays in the pending list with its best figure.
+     - signoff ir on each attempt (runs S5.5, S5.7 and S5.8) and on the
+       release build (7.15% VDD at 108.7 mW, run S6.7). Still above 3%, so
+       the item stays in the pending list with its best figure.
    * - R23
      - Setup closed at placement (0.0 ps) and failed after routing
        (-127.7 ps, ring stage 3 to stage 0). The placement estimate of the
@@ -247,7 +248,8 @@ A run name is a run of the testbench ``mpv_tb``.
        routed ECO stage. The layer RC is fitted against the extracted nets
        of the route (scripts/rc_fit.py).
      - The same paths placed, global-routed and extracted, compared in run
-       S5.4; signoff timing (run S5.5).
+       S5.4; signoff timing, setup +5.0 ps at SS after the routed ECO (run
+       S6.7).
    * - R24
      - Port registers were up to 74.2 ps from the clk_core mean (limit
        46.9 ps). The result registers came early, the ingress skid
@@ -257,8 +259,9 @@ A run name is a run of the testbench ``mpv_tb``.
      - The skid registers are held beside the in_tdata pins in global
        placement. Early port leaves get a buffer of their own, and late
        port banks move their clock gate to an earlier tap (section 12.1).
-     - The flow's clock report (run S5.4), signoff clocks and timing (run
-       S5.5).
+     - The flow's clock report (run S5.4), signoff clocks and timing (runs
+       S5.5 and S6.7). The in_tdata hold miss is gone; nine result
+       registers stay 66.9 ps from the mean (S6.7), so the row is open.
    * - R25
      - 671 pins were over the 320 ps slew limit at SS, and one clock pin
        had 80.2 ps of slew, 40 um from the compare clock gate's leaf
@@ -267,7 +270,9 @@ A run name is a run of the testbench ``mpv_tb``.
      - Clock gates start their branches at the centre of their registers,
        slow clock edges get a larger driver after the tree, and slew is
        repaired on global-route and extracted parasitics.
-     - signoff electrical and clocks (run S5.5).
+     - signoff electrical and clocks (runs S5.5 and S6.7). Clock slew at
+       register and macro pins passes; 53 slew misses at SS remain (S6.7),
+       so the row is open (R28).
    * - R26
      - The routed ECO stage was a trial outside make finish, and the flow's
        own IR estimate subtracted an unexplained offset of up to 5 V.
@@ -276,8 +281,9 @@ A run name is a run of the testbench ``mpv_tb``.
        and feeds the fill and views, so make rebuilds it. The offset was the
        timer's own default-activity power, which the drop solver adds when
        Liberty is loaded; the estimate now loads none.
-     - make finish (run S5.4), flow/grid_ir.tcl. The ECO stage's run did
-       not finish in the session, so it stays open in the pending list.
+     - make finish (run S5.4), flow/grid_ir.tcl. The ECO stage now runs
+       two rounds that reroute from the kept guides and finish in about 40
+       minutes each (runs S6.6 and S6.7).
    * - R27
      - The locked size setting stated a planned 96,000 cells.
      - Minor

@@ -53,15 +53,16 @@ pin order, with every pin on the edge and layer that the pin order gives
 
 The outcome of the release runs is listed below.
 
-======  =========================================  ==============================================
-Run     Command                                    Outcome
-======  =========================================  ==============================================
-S6.7    ``make signoff SIGNOFF_ARGS=--record``     SIGNOFF OPEN: 24 checks pass, ir, slack,
-                                                   clocks and electrical open; every own check
-                                                   passes
-S6.8    ``signoff run signoff/mpv.toml --release`` SIGNOFF FAIL: the same 24 checks pass, and the
-                                                   four open checks fail under the release bars
-======  =========================================  ==============================================
+======  ============================================  ==============================================
+Run     Command                                       Outcome
+======  ============================================  ==============================================
+S6.7    ``make signoff SIGNOFF_ARGS=--record``        SIGNOFF OPEN: 24 checks pass, ir, slack,
+                                                      clocks and electrical open; every own check
+                                                      passes
+S6.8    ``signoff run signoff/mpv.toml --release``    SIGNOFF FAIL: 25 checks pass (the record check
+                                                      among them, against the figures of S6.7), and
+                                                      the four open checks fail under the release bars
+======  ============================================  ==============================================
 
 4. Open items
 =============

@@ -312,18 +312,20 @@ S6.4's hold and port-register figures come from the flow's extraction,
 the others from signoff. The power by unit of S6.7 is listed below
 (``scripts/power_by_unit.py``).
 
-==================================  ======  =====  ======
-Unit                                Cells   mW     Share
-==================================  ======  =====  ======
-SRAM macros (4 mW each included)    9       42.10  38.7%
-Clock tree                          1,016   9.14   8.4%
-Ring stages 0 to 3                  6,407   17.06  15.7%
-Bus stages                          576     1.60   1.5%
-Ingress, merge, select, result,     2,166   1.27   1.2%
-queue control, ring other
-Numbered gates and repair buffers   52,581  37.54  34.5%
-Total                                       108.71
-==================================  ======  =====  ======
+====================================  ======  ======  ======
+Unit                                  Cells   mW      Share
+====================================  ======  ======  ======
+SRAM macros (4 mW each included)      9       42.10   38.7%
+Clock tree                            1,016   9.14    8.4%
+Ring stages 0 to 3                    6,407   17.06   15.7%
+Bus stages                            576     1.60    1.5%
+Other named units                     2,166   1.27    1.2%
+Numbered gates and repair buffers     52,581  37.54   34.5%
+Total                                         108.71
+====================================  ======  ======  ======
+
+The other named units are ingress, merge, select, result, queue control
+and the rest of the ring.
 
 The own checks passed: floorplan, SLVT share 0.28%, no shape above M7
 (869,377 shapes), scan shift through 16 chains of 9,150 flops, four-state
@@ -353,3 +355,27 @@ come out as expected: a clean set of views passes, and a pin on the wrong
 edge, a pin on the wrong layer, a flipped direction, a missing view, an
 unreadable line, an empty port list, a bus that does not expand, a changed
 copy of the pin order and the own-check runner with a bad view each fail.
+
+7. Run S6.8: the release run
+============================
+
+S6.8 is ``signoff run signoff/mpv.toml --release`` on the build of S6.7
+(6 threads, its own output folder). Under the release bars nothing may be
+open, so the four open checks fail::
+
+    FAIL  electrical   7 of 13 items passed, 271 s
+    FAIL  slack        34 of 36 items passed, 275 s
+    FAIL  clocks       13 of 16 items passed, 777 s
+    FAIL  ir           0 of 2 items passed, 789 s
+    SIGNOFF FAIL mpv (not signed off): 25 passed; failed: ir, slack, clocks, electrical
+
+The other 25 checks pass, among them the record check against the
+figures that S6.7 wrote to runs/signoff.csv. The release is therefore not
+signed off (doc/release.rst).
+
+Neither S6.7 nor S6.8 started from an empty build folder. Every stage from
+the floorplan on was rebuilt in the session by make from the committed
+scripts (S6.4, S6.6, S6.7), and synthesis was reused through its content
+stamp, whose inputs have not changed since commit defdb1a. A whole run
+from a clean checkout, which takes about four hours with two ECO rounds,
+was not made.

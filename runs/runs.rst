@@ -73,6 +73,8 @@ S6.3   08d467f  eco        stopped (DRT-1231)      n/a            n/a     n/a   
 S6.4   ccb1d82  droute     -119.6 / +15.0          -723           -55.7   0         0       n/a        n/a         49,336  012_eco_views.rst
 S6.5   ccb1d82  eco        stopped (replaced)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     012_eco_views.rst
 S6.6   5f6ecbb  signoff    +11.9 / +21.8           0              -37.7   0         0       7.15%      9,615       n/a     012_eco_views.rst
+S6.7   ccb0af3  signoff    +5.0 / +18.4            0              -1.3    0         0       7.15%      9,664       49,327  012_eco_views.rst
+S6.8   ccb0af3  release    +5.0 (func SS)          0              -1.3    n/a       0       7.15%      9,664       n/a     012_eco_views.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -144,4 +146,7 @@ extraction stage). S6.5 is the first ECO round on S6.4's route with the
 two-session ECO before the clock moves were added (not committed), stopped
 in its detailed route. S6.6 is make views with
 the ECO of 5f6ecbb (one round) and the whole signoff run on its files,
-with signoff's worst hold over the corners and its cell area.
+with signoff's worst hold over the corners and its cell area. S6.7 is
+make views and make signoff (--record) with the flow of ccb0af3 (two ECO
+rounds) on S6.4's route: the release build. S6.8 is signoff run --release
+on that build.
