@@ -75,7 +75,8 @@ Check        Figure                                      Cause
 ===========  ==========================================  ==================================================
 slack        Hold -1.3 ps at FF on 2 endpoints, in       The second ECO round's full reroute moved the
              both modes; setup +5.0 ps at SS             sibling FIFO's data inputs by a few ps. A third
-                                                         round outside the flow is recorded in run S6.9.
+                                                         round outside the flow passed every slack item
+                                                         (run S6.9) but is not in this release.
 clocks       Port registers 66.9 ps from the clk_core    Nine result registers sit behind the result clock
              mean against 46.9 ps                        gate's leaves, late after their port buffers.
 electrical   53 slew misses at SS, 18 at TT, 5 at FF     The 25 constant result bits share one tie cell,

@@ -379,3 +379,32 @@ scripts (S6.4, S6.6, S6.7), and synthesis was reused through its content
 stamp, whose inputs have not changed since commit defdb1a. A whole run
 from a clean checkout, which takes about four hours with two ECO rounds,
 was not made.
+
+8. Run S6.9: a third ECO round outside the flow
+===============================================
+
+S6.9 ran the same two ECO sessions a third time on the route and SPEF of
+S6.7's second round, outside the flow (build/s6/eco3, 6 threads), then the
+finish stage and ``signoff run --only slack`` on its files. The repair
+changed 64 cells, and the route converged to no marker. Every slack item
+passes::
+
+    PASS  slack        36 of 36 items passed, 233 s
+
+The worst slacks are listed below, in ps, func mode (shift gives the same
+hold figures).
+
+======  =======  ======
+Corner  Setup    Hold
+======  =======  ======
+SS      +14.3    +25.3
+TT      +134.6   +12.9
+FF      +200.4   +3.3
+======  =======  ======
+
+Port registers stood at +67.8 ps from the mean in the flow's report, as in
+S6.7, and the other checks were not run. The third round is not in the
+flow of release 1.0, because the release build would then have needed
+another hour of routing and signoff that the session did not have. It
+shows that the slack class closes once the route stops moving under the
+repair, so the next build should run three rounds.

@@ -75,6 +75,7 @@ S6.5   ccb1d82  eco        stopped (replaced)      n/a            n/a     n/a   
 S6.6   5f6ecbb  signoff    +11.9 / +21.8           0              -37.7   0         0       7.15%      9,615       n/a     012_eco_views.rst
 S6.7   ccb0af3  signoff    +5.0 / +18.4            0              -1.3    0         0       7.15%      9,664       49,327  012_eco_views.rst
 S6.8   ccb0af3  release    +5.0 (func SS)          0              -1.3    n/a       0       7.15%      9,664       n/a     012_eco_views.rst
+S6.9   ccb0af3  slack      +14.3 / +16.6           0              +3.3    n/a       0       n/a        n/a         n/a     012_eco_views.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -149,4 +150,6 @@ the ECO of 5f6ecbb (one round) and the whole signoff run on its files,
 with signoff's worst hold over the corners and its cell area. S6.7 is
 make views and make signoff (--record) with the flow of ccb0af3 (two ECO
 rounds) on S6.4's route: the release build. S6.8 is signoff run --release
-on that build.
+on that build. S6.9 is a third ECO round on
+S6.7's route outside the flow, with signoff's slack check alone on its
+files (clk_noc setup from the flow's extraction).

@@ -50,7 +50,7 @@ route. S6.8 is `signoff run --release` on the same build.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +5.0 ps (clk_core), clk_noc +18.4 ps in the flow's extraction | S6.7, ccb0af3 | met |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | met at SS and TT; -1.3 ps at FF on 2 endpoints (skid registers to the sibling FIFO's data inputs) | S6.7 | open |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | met at SS and TT; -1.3 ps at FF on 2 endpoints (skid registers to the sibling FIFO's data inputs); a third ECO round outside the flow met every slack item (+3.3 ps hold at FF) | S6.7; S6.9 | open |
 | Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 66.9 ps, 9 of 585 (result registers late) | S6.7 | open |
 | Clock slew at register and macro clock pins, TT | 60 ps | passes | S6.7 | met |
 | Slew, capacitance, fanout at every corner | no miss | 53 slew misses at SS (worst 596 ps, constant result bits), 18 at TT, 5 at FF; no capacitance or fanout miss | S6.7 | open |
