@@ -215,7 +215,7 @@ synchronous clear of its domain.
 Scan uses 16 chains of SDFHx1 flops, each within one clock domain, with
 9,150 flops in all. The four reset synchronizer flops are in no chain. Chain
 n runs from scan_in[n] to scan_out[n]. The chains are listed below, with the
-lengths of the scan report of the placement of run S5.4.
+lengths of the scan report of the placement of run S6.4.
 
 ===============================  ========  ==========================  ==========
 Chains                           Clock     Route                       Flops each
