@@ -4,7 +4,8 @@
 
 source flow/route_setup.tcl
 
-load_route_stage 6_4_eco2
+# The last ECO round's database, named by make
+load_route_stage $::env(ECO_LAST)
 set ::clock_tree_built 1
 read_constraints
 

@@ -20,7 +20,7 @@ endef
 
 cts:    $(BUILD_DIR)/5_2_post_cts.odb
 route:  $(BUILD_DIR)/6_2_droute.odb
-eco:    $(BUILD_DIR)/6_4_eco2.odb
+eco:    $(BUILD_DIR)/$(ECO_LAST).odb
 finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -74,33 +74,48 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $
 	$(call run_route_stage,flow/eco.tcl,6_4_eco_func)
 	$(call run_route_stage,flow/eco_route.tcl,6_4_eco)
 
-# A second round runs the same scripts on the first round's route and
-# parasitics, in a folder of its own, since the first round's clock moves
-# and reroute leave hold misses that only the new route shows (the sibling
-# FIFO's data inputs, 39 ps at FF in run S6.6). Its clock report is left
-# empty, so that it moves no clock driver and its repair reads extracted
-# parasitics on every net.
-ECO2_DIR = $(BUILD_DIR)/eco2
+# Later rounds run the same scripts on the previous round's route and
+# parasitics, each in a folder of its own, since the first round's clock
+# moves and reroute leave hold misses that only the new route shows (the
+# sibling FIFO's data inputs, 39 ps at FF in run S6.6, 1.3 ps after a second
+# round in run S6.7, met after a third in run S6.9). Their clock report is
+# left empty, so that they move no clock driver and their repair reads
+# extracted parasitics on every net. Each round leaves its database and SPEF
+# as 6_4_ecoN.odb and 6_4_ecoN.spef.
+ECO_ROUNDS = 2 3
 
-$(STAMP_DIR)/6_4_eco2.sha: $(STAMP_DIR)/6_4_eco.sha FORCE
-	$(call update_stamp)
+$(BUILD_DIR)/6_4_eco1.odb: $(BUILD_DIR)/6_4_eco.odb
+	cp $(BUILD_DIR)/6_4_eco.odb $@
+	cp $(BUILD_DIR)/6_4_eco.spef $(BUILD_DIR)/6_4_eco1.spef
 
-$(BUILD_DIR)/6_4_eco2.odb: $(STAMP_DIR)/6_4_eco2.sha $(BUILD_DIR)/6_4_eco.odb
-	@mkdir -p $(ECO2_DIR)/reports $(LOG_DIR)
-	cp $(BUILD_DIR)/6_4_eco.odb $(ECO2_DIR)/6_2_droute.odb
-	cp $(BUILD_DIR)/6_4_eco.spef $(ECO2_DIR)/6_2_droute.spef
-	: > $(ECO2_DIR)/reports/6_2_droute.clock.txt
-	BUILD_DIR=$(ECO2_DIR) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_4_eco2_func.log 2>&1 || { tail -30 $(LOG_DIR)/6_4_eco2_func.log; exit 1; }
-	@grep -E '^slack:|^route:' $(LOG_DIR)/6_4_eco2_func.log || true
-	BUILD_DIR=$(ECO2_DIR) $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/6_4_eco2.log 2>&1 || { tail -30 $(LOG_DIR)/6_4_eco2.log; exit 1; }
-	@grep -E '^slack:|^route:' $(LOG_DIR)/6_4_eco2.log || true
-	cp $(ECO2_DIR)/6_4_eco.odb $@
+# eco_round: round number, previous round's number
+define eco_round
+$(STAMP_DIR)/6_4_eco$(1).sha: $(STAMP_DIR)/6_4_eco$(if $(filter 1,$(2)),,$(2)).sha FORCE
+	$$(call update_stamp)
 
-$(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/6_4_eco2.sha flow/finish.tcl FORCE
-	$(call update_stamp)
+$(BUILD_DIR)/6_4_eco$(1).odb: $(STAMP_DIR)/6_4_eco$(1).sha $(BUILD_DIR)/6_4_eco$(2).odb
+	@mkdir -p $(BUILD_DIR)/eco$(1)/reports $(LOG_DIR)
+	cp $(BUILD_DIR)/6_4_eco$(2).odb $(BUILD_DIR)/eco$(1)/6_2_droute.odb
+	cp $(BUILD_DIR)/6_4_eco$(2).spef $(BUILD_DIR)/eco$(1)/6_2_droute.spef
+	: > $(BUILD_DIR)/eco$(1)/reports/6_2_droute.clock.txt
+	BUILD_DIR=$(BUILD_DIR)/eco$(1) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_4_eco$(1)_func.log 2>&1 || { tail -30 $(LOG_DIR)/6_4_eco$(1)_func.log; exit 1; }
+	@grep -E '^slack:|^route:' $(LOG_DIR)/6_4_eco$(1)_func.log || true
+	BUILD_DIR=$(BUILD_DIR)/eco$(1) $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/6_4_eco$(1).log 2>&1 || { tail -30 $(LOG_DIR)/6_4_eco$(1).log; exit 1; }
+	@grep -E '^slack:|^route:' $(LOG_DIR)/6_4_eco$(1).log || true
+	cp $(BUILD_DIR)/eco$(1)/6_4_eco.spef $(BUILD_DIR)/6_4_eco$(1).spef
+	cp $(BUILD_DIR)/eco$(1)/6_4_eco.odb $$@
+endef
+
+$(eval $(call eco_round,2,1))
+$(eval $(call eco_round,3,2))
+ECO_LAST = 6_4_eco$(lastword $(ECO_ROUNDS))
+export ECO_LAST
+
+$(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/$(ECO_LAST).sha flow/finish.tcl FORCE
+	$(call update_stamp,$(ECO_LAST))
 
 $(BUILD_DIR)/6_5_fill.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
-    $(STAMP_DIR)/6_5_final.sha $(BUILD_DIR)/6_4_eco2.odb
+    $(STAMP_DIR)/6_5_final.sha $(BUILD_DIR)/$(ECO_LAST).odb
 	$(call run_route_stage,flow/finish.tcl,6_5_final)
 
 $(STAMP_DIR)/gds.sha: $(STAMP_DIR)/6_5_final.sha flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS) FORCE
