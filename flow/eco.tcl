@@ -25,10 +25,19 @@ set_eco_routing_layers
 record_placement place_before
 global_route -start_incremental
 set stale_nets [move_clock_drivers $report_dir/6_2_droute.clock.txt]
+lappend stale_nets {*}[separate_constant_outputs]
 estimate_parasitics -placement
 spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef $stale_nets
 read_spef $build_dir/6_4_eco_input.spef
 report_stage_slack 6_4_before
+
+# Slew misses on the extracted route. The estimate and the SPEF are read
+# again without the changed nets, since the resizer stops on nets created
+# in between (EST-0104).
+set slew_nets [resize_slew_drivers]
+estimate_parasitics -placement
+spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef [concat $stale_nets $slew_nets]
+read_spef $build_dir/6_4_eco_input.spef
 
 # ----------------------------------------------------------------------------
 # Repair

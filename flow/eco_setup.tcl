@@ -33,9 +33,15 @@ proc legalize_changed_cells {name} {
   }
   puts "route: [llength $moving] new, resized or moved cells legalized"
   if {[llength $moving] > 0} {
-    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+    # One name at a time, since get_cells splits a list of names with
+    # escaped brackets wrongly
+    set cells {}
+    foreach name $moving {
+      lappend cells {*}[get_cells $name]
+    }
+    set_placement_padding -instances $cells -left 1 -right 1
     detailed_placement -max_displacement {100 100}
-    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+    set_placement_padding -instances $cells -left 0 -right 0
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -141,4 +147,207 @@ proc spef_without_nets {source target names} {
   close $input
   close $output
   return [dict size $indices]
+}
+
+# Constant outputs shared one tie cell, and their port buffers sat beside it
+# up to 300 um from their pins (run S6.7). Each moves to its pin with a tie
+# cell of its own. The changed nets are returned.
+proc separate_constant_outputs {} {
+  set block [ord::get_db_block]
+  set stale {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set tie_net [$input getNet]
+    set tie ""
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      }
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$tie eq "" || $distance < [dbu 20]} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set new_tie [odb::dbInst_create $block [$tie getMaster] ${name}_tie]
+    set new_net [odb::dbNet_create $block ${name}_tie_net]
+    foreach iterm [$new_tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $new_net
+      }
+    }
+    $input disconnect
+    $input connect $new_net
+    $buffer setLocation $x $y
+    $new_tie setLocation $x $y
+    $new_tie setPlacementStatus PLACED
+    puts [format "electrical: %s buffer %s moved %.1f um to its pin, tie %s" \
+      [$bterm getName] [$buffer getName] [um $distance] [$new_tie getName]]
+    lappend stale [$port_net getName] [$new_net getName]
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    } else {
+      lappend stale [$tie_net getName]
+    }
+  }
+  return [lsort -unique $stale]
+}
+
+# Nets over the slew limit at any corner, with their pins over it. The limit
+# is taken 10% under the library's 320 ps, since sign-off's extraction read
+# up to 12 ps more slew than the flow's (run S7.2).
+proc slew_violations {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set_max_transition 288 [current_design]
+  foreach corner {slow typical fast} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -violators -corner $corner -format end} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      error "electrical: slew report at $corner failed: $message"
+    }
+    foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $text] {
+      # The database keeps the brackets of instance names escaped
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $name]
+      }
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict lappend nets [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set_max_transition 320 [current_design]
+  return $nets
+}
+
+# The smallest size of the same cell with at least twice the drive, or the
+# largest there is, for cells below eight times the unit drive
+proc larger_sizes {master} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master -> base size suffix vt]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" [$candidate getName] -> other] && $other > $size} {
+        lappend sizes [list $other $candidate]
+      }
+    }
+  }
+  set sizes [lsort -integer -index 0 $sizes]
+  if {[llength $sizes] == 0 || $size >= 8} {
+    return {}
+  }
+  foreach entry $sizes {
+    if {[lindex $entry 0] >= 2 * $size} {
+      return [lindex $entry 1]
+    }
+  }
+  return [lindex $sizes end 1]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The resizer's insert_buffer stops on parasitics that are part estimate and
+# part SPEF (EST-0104), so these buffers are made in the database.
+proc buffer_loads {net loads master x y} {
+  set block [ord::get_db_block]
+  set index [incr ::slew_buffers]
+  set buffer  [odb::dbInst_create $block $master slew_buffer_$index]
+  set new_net [odb::dbNet_create $block slew_net_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::slew_nets [$net getName] [$new_net getName]
+}
+
+# A detoured net can break the slew limit on the extracted route while its
+# Steiner tree, which repair_design judges, passes (107 of 118 misses in run
+# S5.5). Its driver is sized up, or a strong driver gets a buffer half way
+# to each load over the limit. The changed nets are returned.
+proc resize_slew_drivers {} {
+  set ::slew_nets {}
+  set resized 0
+  set buffered 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violations [slew_violations]
+    puts "electrical: pass $pass, [dict size $violations] nets over the slew limit"
+    if {[dict size $violations] == 0} {
+      break
+    }
+    dict for {name iterms} $violations {
+      set net [[lindex $iterms 0] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match TIE* $master]} {
+        continue
+      }
+      regexp {_ASAP7_75t_(\w+)$} $master -> vt
+      set choice [larger_sizes $master]
+      if {$choice ne ""} {
+        $inst swapMaster $choice
+        puts "electrical: [$inst getName] $master -> [$choice getName] on $name"
+        incr resized
+        continue
+      }
+      lassign [center [$inst getBBox]] x0 y0
+      set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+      if {[lsearch -exact $iterms $driver] >= 0} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {$iterm ne $driver} {
+            lappend loads $iterm
+          }
+        }
+        buffer_loads $net $loads $buffer_master $x0 $y0
+        puts "electrical: [$inst getName] $master gets a buffer beside it on $name"
+        incr buffered
+        continue
+      }
+      foreach iterm [lsort -unique $iterms] {
+        lassign [center [[$iterm getInst] getBBox]] x1 y1
+        buffer_loads $net [list $iterm] $buffer_master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        puts "electrical: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets a buffer half way from [$inst getName] on $name"
+        incr buffered
+      }
+    }
+  }
+  puts "electrical: $resized drivers resized, $buffered buffers inserted"
+  return [lsort -unique $::slew_nets]
 }
