@@ -2,18 +2,11 @@
 # views.tcl  Hand-off views: timing of one corner, or the physical views
 # ----------------------------------------------------------------------------
 
-# VIEW_SET=timing (the default) with VIEW_CORNER=slow, typical or fast writes
-# that corner's SPEF, Liberty timing model and model check. VIEW_SET=physical
-# writes the LEF abstract and the power-connected netlist for LVS.
-
 source flow/route_setup.tcl
 
-set view_set [expr {[info exists ::env(VIEW_SET)] ? $::env(VIEW_SET) : "timing"}]
-set view_dir $build_dir/views
-file mkdir $view_dir
-
-read_db $build_dir/final.odb
-set block [ord::get_db_block]
+# ----------------------------------------------------------------------------
+# Text helpers
+# ----------------------------------------------------------------------------
 
 proc read_text {path} {
   set channel [open $path r]
@@ -28,7 +21,7 @@ proc write_text {path text} {
   close $channel
 }
 
-# Text inside the braces of the group whose opening brace is at start
+# Body of a brace group
 proc group_body {text start} {
   set depth 0
   set length [string length $text]
@@ -56,34 +49,7 @@ proc supply_names {type} {
   return $names
 }
 
-# ----------------------------------------------------------------------------
-# LEF abstract
-# ----------------------------------------------------------------------------
-
-# Ends of the M7 straps of a supply net on the north and south die edges, as
-# {x0 y0 x1 y1} in um. Nothing lies above M7, so these are the only places
-# where the top grid meets the block.
-proc strap_ends {net_name feed_length} {
-  set block [ord::get_db_block]
-  set die   [$block getDieArea]
-  set feed  [dbu $feed_length]
-  set ends  {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
-        continue
-      }
-      foreach {y0 y1} [list [$die yMin] [expr {[$die yMin] + $feed}] [expr {[$die yMax] - $feed}] [$die yMax]] {
-        if {[$box yMin] <= $y0 && [$box yMax] >= $y1} {
-          lappend ends [list [um [$box xMin]] [um $y0] [um [$box xMax]] [um $y1]]
-        }
-      }
-    }
-  }
-  return $ends
-}
-
-# Rectangles of one layer in a LEF PIN or OBS body, as {x0 y0 x1 y1}
+# Layer rectangles of a LEF body
 proc lef_rects {body layer_name} {
   set rects {}
   set layer ""
@@ -97,18 +63,133 @@ proc lef_rects {body layer_name} {
   return $rects
 }
 
-proc lef_pin_body {text name} {
-  if {![regexp -indices -line "^\\s*PIN\\s+[string map {[ \\[ ] \\]} $name]\\s*\$" $text start]} {
-    return ""
+# ----------------------------------------------------------------------------
+# Model check helpers
+# ----------------------------------------------------------------------------
+
+# One table of a model arc
+proc model_table {text pin related type table} {
+  set at [string first "pin(\"$pin\") \{" $text]
+  if {$at < 0} {
+    error "the model has no pin $pin"
   }
-  set from [lindex $start 1]
-  set to   [string first "END $name\n" $text $from]
-  return [string range $text $from $to]
+  set body [group_body $text [string first "\{" $text $at]]
+  set from 0
+  while {[set at [string first "timing() \{" $body $from]] >= 0} {
+    set arc  [group_body $body [string first "\{" $body $at]]
+    set from [expr {$at + [string length $arc]}]
+    if {![regexp "related_pin\\s*:\\s*\"$related\"" $arc] || ![regexp "timing_type\\s*:\\s*$type\\s*;" $arc]} {
+      continue
+    }
+    set at [string first "$table\(" $arc]
+    if {$at < 0} {
+      break
+    }
+    set values [group_body $arc [string first "\{" $arc $at]]
+    set index {}
+    regexp {index_1\("([^"]*)"\)} $values -> index
+    regexp {values\("([^"]*)"\)} $values -> numbers
+    return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $numbers] ,]]
+  }
+  error "the model has no $type arc $table from $related to $pin"
 }
 
-proc write_abstract {path} {
-  set block  [ord::get_db_block]
-  set die    [$block getDieArea]
+# Linear lookup, extrapolated past the index
+proc table_at {table load} {
+  lassign $table index values
+  if {![llength $index]} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 2}]
+  for {set step 0} {$step < $last && $load > [lindex $index [expr {$step + 1}]]} {incr step} {}
+  lassign [lrange $index $step [expr {$step + 1}]] x0 x1
+  lassign [lrange $values $step [expr {$step + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Pin, wire and total capacitance
+proc net_caps {name} {
+  sta::redirect_string_begin
+  report_net $name
+  set text [sta::redirect_string_end]
+  set caps {}
+  foreach kind {Pin Wire Total} {
+    if {![regexp "$kind capacitance: (\[0-9.\]+-)?(\[0-9.\]+)" $text -> low high]} {
+      error "report_net $name gives no $kind capacitance"
+    }
+    lappend caps $high
+  }
+  return $caps
+}
+
+# Path ends from or to a port
+proc port_paths {direction port delay} {
+  set ends {}
+  if {$direction eq "-rise_from"} {
+    set found [find_timing_paths -rise_from [get_ports $port] -path_delay $delay \
+                 -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+  } else {
+    set found [find_timing_paths -rise_to [get_ports $port] -path_delay $delay \
+                 -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint -sort_by_slack]
+  }
+  foreach path_end $found {
+    if {$direction eq "-rise_to" || ![$path_end is_output_delay]} {
+      lappend ends $path_end
+    }
+  }
+  if {![llength $ends]} {
+    error "no $delay path $direction $port"
+  }
+  return $ends
+}
+
+# Worst setup or hold figure
+proc input_figure {port delay} {
+  set best ""
+  foreach path_end [port_paths -rise_from $port $delay] {
+    set points [get_property $path_end points]
+    set data   [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set clock  [sta::time_sta_ui [$path_end target_clk_delay]]
+    set check  [sta::time_sta_ui [$path_end margin]]
+    set figure [expr {$delay eq "max" ? $data - $clock + $check : $clock - $data + $check}]
+    if {$best eq "" || $figure > $best} {
+      set best $figure
+      set path [format "data %.2f, capture clock %.2f, check %.2f, at %s" $data $clock $check \
+                  [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  return [list $best $path]
+}
+
+# ----------------------------------------------------------------------------
+# View set and design
+# ----------------------------------------------------------------------------
+
+set view_set [expr {[info exists ::env(VIEW_SET)] ? $::env(VIEW_SET) : "timing"}]
+if {$view_set eq "timing"} {
+  set corner $::env(VIEW_CORNER)
+  if {$corner ni {slow typical fast}} {
+    error "VIEW_CORNER is '$corner', not slow, typical or fast"
+  }
+} elseif {$view_set ne "physical"} {
+  error "VIEW_SET is '$view_set', not timing or physical"
+}
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_db $build_dir/final.odb
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+if {$view_set eq "physical"} {
+
+  # LEF abstract
+  set lef    $view_dir/mpv.lef
   set width  [um [$die dx]]
   set height [um [$die dy]]
   set slack  0.0005
@@ -116,12 +197,12 @@ proc write_abstract {path} {
     error "the die starts at [um [$die xMin]] [um [$die yMin]], not at 0 0: check the abstract's coordinates before handing it off"
   }
 
-  # Every routing layer is blocked over the whole die, so that a top router
-  # sees no free track over the block, pins included
-  write_abstract_lef -bloat_occupied_layers $path
-  set text [read_text $path]
+  # Every routing layer is blocked over the whole die, pins included, so that
+  # a top router sees no free track over the block.
+  write_abstract_lef -bloat_occupied_layers $lef
+  set text [read_text $lef]
   if {![regexp -indices -line {^[ \t]*OBS[ \t]*$} $text obs_start]} {
-    error "$path has no OBS"
+    error "$lef has no OBS"
   }
   set obs [string range $text [lindex $obs_start 1] [string first "\n  END" $text [lindex $obs_start 1]]]
   set open_layers {}
@@ -141,24 +222,49 @@ proc write_abstract {path} {
     }
   }
   if {[llength $open_layers]} {
-    error "$path leaves route-over area on [join $open_layers {, }]"
+    error "$lef leaves route-over area on [join $open_layers {, }]"
   }
 
-  # The die origin, which the abstract writer leaves to the default
+  # The origin is added, because the abstract writer leaves it to the default.
   if {![regexp -line {^\s*ORIGIN\s} $text]} {
     regsub -line {^(\s*FOREIGN\s.*)$} $text "\\1\n  ORIGIN 0 0 ;" text
   }
 
-  # Supply pins on every M7 strap end. The abstract writer copies the
-  # database's supply pins; a strap end without one gets a port here.
+  # A supply port is added at every M7 strap end on the north and south edges
+  # that has none, because the abstract writer copies only the supply pins of
+  # the database. Nothing lies above M7, and the top grid meets the block only
+  # at these ends.
+  set feed    [dbu 1.0]
   set summary {}
   foreach {net_name use} {VDD POWER VSS GROUND} {
-    set ends [strap_ends $net_name 1.0]
+
+    # Strap ends in um
+    set ends {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        foreach {y0 y1} [list [$die yMin] [expr {[$die yMin] + $feed}] [expr {[$die yMax] - $feed}] [$die yMax]] {
+          if {[$box yMin] <= $y0 && [$box yMax] >= $y1} {
+            lappend ends [list [um [$box xMin]] [um $y0] [um [$box xMax]] [um $y1]]
+          }
+        }
+      }
+    }
     if {![llength $ends]} {
       error "$net_name has no M7 strap reaching the north or south edge"
     }
-    set body  [lef_pin_body $text $net_name]
+
+    # Ports already in the abstract
+    set body ""
+    if {[regexp -indices -line "^\\s*PIN\\s+$net_name\\s*\$" $text start]} {
+      set from [lindex $start 1]
+      set body [string range $text $from [string first "END $net_name\n" $text $from]]
+    }
     set rects [lef_rects $body M7]
+
+    # Missing ports
     set ports ""
     set added 0
     foreach end $ends {
@@ -187,20 +293,16 @@ proc write_abstract {path} {
     }
     lappend summary "$net_name [llength $ends] strap ends, $added added"
   }
-  write_text $path $text
+  write_text $lef $text
 
   set pins [regexp -all -line {^\s*PIN\s} $text]
-  puts "views: $path: [format %.3f $width] by [format %.3f $height] um at 0 0, $pins pins, M1 to M7 blocked over the die"
-  puts "views: $path: M7 supply pins, [join $summary {; }]"
-}
+  puts "views: $lef: [format %.3f $width] by [format %.3f $height] um at 0 0, $pins pins, M1 to M7 blocked over the die"
+  puts "views: $lef: M7 supply pins, [join $summary {; }]"
 
-# ----------------------------------------------------------------------------
-# Netlist for LVS
-# ----------------------------------------------------------------------------
-
-# Fillers, taps and end caps hold no device and leave the netlist, as in the
-# final netlist. Decap cells hold transistors, so LVS needs them.
-proc write_lvs_netlist {path} {
+  # Netlist for LVS
+  # Decap cells are kept because they hold transistors. Fillers, taps and end
+  # caps hold no device and leave the netlist, as in the final netlist.
+  set lvs_netlist   $view_dir/mpv_lvs.v
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -209,26 +311,65 @@ proc write_lvs_netlist {path} {
       }
     }
   }
-  write_verilog -include_pwr_gnd -remove_cells $physical_only $path
-  set header [string range [read_text $path] 0 200000]
-  foreach name [concat [supply_names POWER] [supply_names GROUND]] {
+  write_verilog -include_pwr_gnd -remove_cells $physical_only $lvs_netlist
+
+  set supplies [concat [supply_names POWER] [supply_names GROUND]]
+  set header   [string range [read_text $lvs_netlist] 0 200000]
+  foreach name $supplies {
     if {![regexp -line "^\\s*inout\\s+$name\\s*;" $header]} {
-      error "$path has no supply port $name"
+      error "$lvs_netlist has no supply port $name"
     }
   }
-  puts "views: $path written with supply ports [concat [supply_names POWER] [supply_names GROUND]]"
+  puts "views: $lvs_netlist written with supply ports $supplies"
 }
 
 # ----------------------------------------------------------------------------
-# Liberty timing model
+# Timing views of one corner
 # ----------------------------------------------------------------------------
 
-# The supply ports come out of the model writer as data inputs. They become
-# supply pins at the corner's voltage, and the cell takes the die's area.
-proc finish_model {path} {
-  set text [read_text $path]
+if {$view_set eq "timing"} {
+
+  # Corner libraries
+  # Only one corner is loaded in a session. With several loaded, the fast
+  # view took the slow clock-to-output and hid hold misses at the top.
+  set libraries [dict get {slow LIB_SLOW typical LIB_TYPICAL fast LIB_FAST} $corner]
+  define_corners $corner
+  foreach lib $::env($libraries) {
+    read_liberty -corner $corner $lib
+  }
+
+  # Constraints for the model
+  # write_timing_model counts the port driver into every arc, so the model
+  # is built from a copy of the SDC without set_driving_cell.
+  set model_sdc $view_dir/mpv_func_model_$corner.sdc
+  set text [read_text $::env(SDC_FUNC)]
+  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  write_text $model_sdc $text
+  set ::env(SDC_FUNC) $model_sdc
+  set ::clock_tree_built 1
+  read_constraints
+
+  # Parasitics
+  # Every corner is extracted with the kit's one set of rules, and the slow,
+  # typical and fast SPEF carry the same figures.
+  set spef $view_dir/mpv_$corner.spef
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef  $spef
+
+  # Liberty timing model
+  # The model is written before any timing report. After a full timing update
+  # in the same session the writer gave clock-to-output arcs about 7 ps slower
+  # at the typical corner.
+  set model_lib $view_dir/mpv_$corner.lib
+  write_timing_model -scene $corner -library_name mpv_$corner -cell_name mpv $model_lib
+
+  # The supply ports become supply pins at the corner's voltage, because the
+  # writer leaves them as data inputs. The cell takes the die's area.
+  set text [read_text $model_lib]
   if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
-    error "$path has no nom_voltage"
+    error "$model_lib has no nom_voltage"
   }
   set maps ""
   foreach {type pg_type volts} [list POWER primary_power $voltage GROUND primary_ground 0] {
@@ -236,151 +377,34 @@ proc finish_model {path} {
       set count [regsub "pin\\(\"$name\"\\) \[\{\]\[^\{\}\]*\[\}\]" $text \
         "pg_pin(\"$name\") \{\n      pg_type : $pg_type;\n      voltage_name : \"$name\";\n    \}" text]
       if {$count != 1} {
-        error "$path: $count pins $name, expected one"
+        error "$model_lib: $count pins $name, expected one"
       }
       append maps "  voltage_map ($name, $volts);\n"
     }
   }
   regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n$maps" text
-  set die [[ord::get_db_block] getDieArea]
   if {[regsub -line {^(\s*)area\s*:\s*[0-9.]+\s*;?\s*$} $text "\\1area : [format %.3f [expr {[um [$die dx]] * [um [$die dy]]}]];" text] != 1} {
-    error "$path: no single cell area"
+    error "$model_lib: no single cell area"
   }
-  write_text $path $text
-}
+  write_text $model_lib $text
+  puts "views: $model_lib and mpv_$corner.spef written"
 
-# ----------------------------------------------------------------------------
-# Model against the block's own timing
-# ----------------------------------------------------------------------------
-
-# Values of one table of a timing arc of a model pin: {index values}, with
-# an empty index for a scalar
-proc model_table {text pin related type table} {
-  set at [string first "pin(\"$pin\") \{" $text]
-  if {$at < 0} {
-    error "the model has no pin $pin"
-  }
-  set body [group_body $text [string first "\{" $text $at]]
-  set from 0
-  while {[set at [string first "timing() \{" $body $from]] >= 0} {
-    set arc  [group_body $body [string first "\{" $body $at]]
-    set from [expr {$at + [string length $arc]}]
-    if {![regexp "related_pin\\s*:\\s*\"$related\"" $arc] || ![regexp "timing_type\\s*:\\s*$type\\s*;" $arc]} {
-      continue
-    }
-    set at [string first "$table\(" $arc]
-    if {$at < 0} {
-      break
-    }
-    set values [group_body $arc [string first "\{" $arc $at]]
-    set index {}
-    regexp {index_1\("([^"]*)"\)} $values -> index
-    regexp {values\("([^"]*)"\)} $values -> numbers
-    return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $numbers] ,]]
-  }
-  error "the model has no $type arc $table from $related to $pin"
-}
-
-# Linear in the load, extended past the ends of the index
-proc table_at {table load} {
-  lassign $table index values
-  if {![llength $index]} {
-    return [lindex $values 0]
-  }
-  set last [expr {[llength $index] - 2}]
-  for {set step 0} {$step < $last && $load > [lindex $index [expr {$step + 1}]]} {incr step} {}
-  lassign [lrange $index $step [expr {$step + 1}]] x0 x1
-  lassign [lrange $values $step [expr {$step + 1}]] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
-
-# Pin, wire and total capacitance of a net at the corner, largest figures
-proc net_caps {name} {
-  sta::redirect_string_begin
-  report_net $name
-  set text [sta::redirect_string_end]
-  set caps {}
-  foreach kind {Pin Wire Total} {
-    if {![regexp "$kind capacitance: (\[0-9.\]+-)?(\[0-9.\]+)" $text -> low high]} {
-      error "report_net $name gives no $kind capacitance"
-    }
-    lappend caps $high
-  }
-  return $caps
-}
-
-# Path ends from or to a port, one for each register or clock gate from an
-# input, or one for each start to an output
-proc port_paths {direction port delay} {
-  set ends {}
-  if {$direction eq "-rise_from"} {
-    set found [find_timing_paths -rise_from [get_ports $port] -path_delay $delay \
-                 -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
-  } else {
-    set found [find_timing_paths -rise_to [get_ports $port] -path_delay $delay \
-                 -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint -sort_by_slack]
-  }
-  foreach path_end $found {
-    if {$direction eq "-rise_to" || ![$path_end is_output_delay]} {
-      lappend ends $path_end
-    }
-  }
-  if {![llength $ends]} {
-    error "no $delay path $direction $port"
-  }
-  return $ends
-}
-
-# Setup or hold figure of an input as the model defines it, the largest over
-# the endpoints: data delay from the port less the capture clock delay plus
-# the check, or the capture clock delay less the data delay plus the check
-proc input_figure {port delay} {
-  set best ""
-  foreach path_end [port_paths -rise_from $port $delay] {
-    set points [get_property $path_end points]
-    set data   [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-    set clock  [sta::time_sta_ui [$path_end target_clk_delay]]
-    set check  [sta::time_sta_ui [$path_end margin]]
-    set figure [expr {$delay eq "max" ? $data - $clock + $check : $clock - $data + $check}]
-    if {$best eq "" || $figure > $best} {
-      set best $figure
-      set path [format "data %.2f, capture clock %.2f, check %.2f, at %s" $data $clock $check \
-                  [get_full_name [get_property $path_end endpoint]]]
-    }
-  }
-  return [list $best $path]
-}
-
-# Clock-to-output figure: the latest arrival at the port from the launch
-# edge at 0
-proc output_figure {port} {
-  set best ""
-  foreach path_end [port_paths -rise_to $port max] {
-    set figure [sta::time_sta_ui [$path_end data_arrival_time]]
-    if {$best eq "" || $figure > $best} {
-      set best  $figure
-      set start [get_full_name [get_property $path_end startpoint]]
-    }
-  }
-  return [list $best "from $start"]
-}
-
-# One input arc, one output arc and the clock pins' capacitance of the model,
-# against report_checks and report_net in this session, with the SDC and
-# SPEF that the model was written from. Figures in ps and fF; a difference is
-# the model less the block.
-proc check_model {corner model_path report_path} {
-  set text       [read_text $model_path]
-  set input      in_tvalid
-  set output     res_tvalid
-  set clock      clk_core
+  # Model against the block
+  # The parasitics are read again because a report after the model writer
+  # timed the output path about 0.6 ps faster than a fresh one.
+  read_spef $spef
+  set input  in_tvalid
+  set output res_tvalid
+  set clock  clk_core
   lassign [net_caps $output] output_load output_wire output_total
 
   set model(setup)  [table_at [model_table $text $input $clock setup_rising rise_constraint] 0]
   set model(hold)   [table_at [model_table $text $input $clock hold_rising rise_constraint] 0]
   set model(output) [table_at [model_table $text $output $clock rising_edge cell_rise] $output_load]
 
-  set rows {}
+  # The block is timed with and without derates, because write_timing_model
+  # leaves the SDC's derates out of the model.
+  set rows  {}
   set notes {}
   foreach derate {with without} {
     if {$derate eq "without"} {
@@ -388,12 +412,24 @@ proc check_model {corner model_path report_path} {
     }
     lassign [input_figure $input max] setup setup_path
     lassign [input_figure $input min] hold hold_path
-    lassign [output_figure $output] arrival output_path
+
+    # Latest output arrival
+    set arrival ""
+    foreach path_end [port_paths -rise_to $output max] {
+      set figure [sta::time_sta_ui [$path_end data_arrival_time]]
+      if {$arrival eq "" || $figure > $arrival} {
+        set arrival $figure
+        set start   [get_full_name [get_property $path_end startpoint]]
+      }
+    }
+
     lappend rows [list "$input setup_rising $clock, rise, block $derate derates" $model(setup) $setup]
     lappend rows [list "$input hold_rising $clock, rise, block $derate derates" $model(hold) $hold]
     lappend rows [list "$output rising_edge $clock, rise at [format %.2f $output_load] fF, block $derate derates" $model(output) $arrival]
-    lappend notes "$derate derates, setup: $setup_path" "$derate derates, hold: $hold_path" "$derate derates, output: $output_path"
+    lappend notes "$derate derates, setup: $setup_path" "$derate derates, hold: $hold_path" "$derate derates, output: from $start"
   }
+
+  # Clock pin capacitance
   foreach clock_port {clk_core clk_noc} {
     if {![regexp "pin\\(\"$clock_port\"\\) \[\{\]\[^\{\]*capacitance\\s*:\\s*(\[0-9.\]+)" $text -> model_cap]} {
       error "the model gives no capacitance for $clock_port"
@@ -403,9 +439,10 @@ proc check_model {corner model_path report_path} {
     lappend notes "$clock_port: pins [format %.2f $pin_cap] fF, wire [format %.2f $wire_cap] fF"
   }
 
-  set channel [open $report_path w]
+  # Model check report
+  set channel [open $view_dir/model_check_$corner.txt w]
   puts $channel "Timing model against the block's own timing, $corner corner"
-  puts $channel "model: [file tail $model_path]; block: final.odb with mpv_$corner.spef and mpv_func_model_$corner.sdc"
+  puts $channel "model: [file tail $model_lib]; block: final.odb with mpv_$corner.spef and mpv_func_model_$corner.sdc"
   puts $channel "write_timing_model leaves the SDC's timing derates out of the model. The rows without derates"
   puts $channel "show how closely the model follows the block; the rows with derates give the block's own report."
   puts $channel "A top's late derate scales the model's clock-to-output arc; its setup and hold arcs take a"
@@ -428,86 +465,22 @@ proc check_model {corner model_path report_path} {
     lassign $row item model_value block_value
     puts [format "views: %s model check: %s: model %.2f, block %.2f" $corner $item $model_value $block_value]
   }
-}
 
-# ----------------------------------------------------------------------------
-# Timing views of one corner
-# ----------------------------------------------------------------------------
-
-# A session holds one corner only. With several loaded, the fast view took
-# the slow clock-to-output and hid hold misses at the top.
-proc write_timing_views {corner view_dir} {
-  set libraries [dict get {slow LIB_SLOW typical LIB_TYPICAL fast LIB_FAST} $corner]
-  define_corners $corner
-  foreach lib $::env($libraries) {
-    read_liberty -corner $corner $lib
-  }
-
-  # write_timing_model counts the port driver into every arc, so the model
-  # is built from a copy of the SDC without set_driving_cell
-  set text [read_text $::env(SDC_FUNC)]
-  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
-  write_text $view_dir/mpv_func_model_$corner.sdc $text
-  set ::env(SDC_FUNC)   $view_dir/mpv_func_model_$corner.sdc
-  set ::clock_tree_built 1
-  read_constraints
-
-  # The kit has one set of extraction rules, used at every corner, so the
-  # SPEF of the slow, typical and fast views come from the same rules and
-  # carry the same figures
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $view_dir/mpv_$corner.spef
-  read_spef  $view_dir/mpv_$corner.spef
-
-  # The model is written before any timing report. After a full timing
-  # update in the same session the writer gave clock-to-output arcs about
-  # 7 ps slower at the typical corner, and after the writer a report timed
-  # the output path about 0.6 ps faster than a fresh one. The parasitics are
-  # read again, so that the block's figures are those of a fresh report.
-  set model $view_dir/mpv_$corner.lib
-  write_timing_model -scene $corner -library_name mpv_$corner -cell_name mpv $model
-  finish_model $model
-  puts "views: $model and mpv_$corner.spef written"
-
-  read_spef $view_dir/mpv_$corner.spef
-  check_model $corner $model $view_dir/model_check_$corner.txt
-
-  # The finished model must read back, under another library name since the
-  # writer left its own in the session, with the supplies as supply pins
+  # Model read-back
+  # The copy is read under another library name, because the model writer
+  # left its own library in the session.
   set copy $view_dir/mpv_${corner}_read_back.lib
-  write_text $copy [regsub {^library \(mpv_} [read_text $model] {library (read_back_mpv_}]
+  write_text $copy [regsub {^library \(mpv_} $text {library (read_back_mpv_}]
   read_liberty $copy
   file delete $copy
   set ports [get_lib_pins -quiet read_back_mpv_$corner/mpv/*]
   foreach name [concat [supply_names POWER] [supply_names GROUND]] {
     if {[get_lib_pins -quiet read_back_mpv_$corner/mpv/$name] ne ""} {
-      error "$model reads back with $name as a signal pin"
+      error "$model_lib reads back with $name as a signal pin"
     }
   }
   if {![llength $ports]} {
-    error "$model reads back with no pins"
+    error "$model_lib reads back with no pins"
   }
-  puts "views: $model reads back with [llength $ports] signal pins and buses"
-}
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-switch $view_set {
-  timing {
-    set corner $::env(VIEW_CORNER)
-    if {$corner ni {slow typical fast}} {
-      error "VIEW_CORNER is '$corner', not slow, typical or fast"
-    }
-    write_timing_views $corner $view_dir
-  }
-  physical {
-    write_abstract $view_dir/mpv.lef
-    write_lvs_netlist $view_dir/mpv_lvs.v
-  }
-  default {
-    error "VIEW_SET is '$view_set', not timing or physical"
-  }
+  puts "views: $model_lib reads back with [llength $ports] signal pins and buses"
 }
