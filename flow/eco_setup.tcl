@@ -185,9 +185,9 @@ proc separate_constant_outputs {} {
     if {$tie eq "" || $distance < [dbu 20]} {
       continue
     }
-    set name [string map {[ _ ] _} [$bterm getName]]
+    set name [unused_name port_tie]
     set new_tie [odb::dbInst_create $block [$tie getMaster] ${name}_tie]
-    set new_net [odb::dbNet_create $block ${name}_tie_net]
+    set new_net [odb::dbNet_create $block ${name}_net]
     foreach iterm [$new_tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $new_net
@@ -270,13 +270,25 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A name that no instance or net of an earlier ECO round has taken
+proc unused_name {prefix} {
+  set block [ord::get_db_block]
+  while {1} {
+    set name ${prefix}_[incr ::eco_names($prefix)]
+    if {[$block findInst ${name}_buffer] eq "NULL" && [$block findInst ${name}_tie] eq "NULL"
+        && [$block findNet ${name}_net] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 # The resizer's insert_buffer stops on parasitics that are part estimate and
 # part SPEF (EST-0104), so these buffers are made in the database.
 proc buffer_loads {net loads master x y} {
   set block [ord::get_db_block]
-  set index [incr ::slew_buffers]
-  set buffer  [odb::dbInst_create $block $master slew_buffer_$index]
-  set new_net [odb::dbNet_create $block slew_net_$index]
+  set name  [unused_name slew]
+  set buffer  [odb::dbInst_create $block $master ${name}_buffer]
+  set new_net [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $new_net
