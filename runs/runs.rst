@@ -76,6 +76,11 @@ S6.6   5f6ecbb  signoff    +11.9 / +21.8           0              -37.7   0     
 S6.7   ccb0af3  signoff    +5.0 / +18.4            0              -1.3    0         0       7.15%      9,664       49,327  012_eco_views.rst
 S6.8   ccb0af3  release    +5.0 (func SS)          0              -1.3    n/a       0       7.15%      9,664       n/a     012_eco_views.rst
 S6.9   ccb0af3  slack      +14.3 / +16.6           0              +3.3    n/a       0       n/a        n/a         n/a     012_eco_views.rst
+S7.1   a06757e  signoff    +6.4 (func SS)          0              +3.6    0         0       7.15%      9,656       49,327  013_clean_release.rst
+S7.2   c2165fd  eco        +12.0 (func SS)         0              +2.2    n/a       0       n/a        n/a         n/a     013_clean_release.rst
+S7.3   a06757e  cts        +9.5 / +92.0            0              +2.7    n/a       n/a     n/a        n/a         n/a     013_clean_release.rst
+S7.4   c2165fd  groute     stopped (replaced)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     013_clean_release.rst
+S7.5   8a4fbbd  eco        +7.0 (func SS)          0              +5.3    n/a       0       n/a        n/a         n/a     013_clean_release.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -153,3 +158,17 @@ rounds) on S6.4's route: the release build. S6.8 is signoff run --release
 on that build. S6.9 is a third ECO round on
 S6.7's route outside the flow, with signoff's slack check alone on its
 files (clk_noc setup from the flow's extraction).
+
+S7.1 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit a06757e (three ECO rounds, no slew or clock fix), with signoff's
+worst hold over the corners. S7.2 is a fourth ECO round on S6.9's route
+outside the flow, with the slew edits of commit c2165fd before its 10%
+report margin, and signoff's slack, electrical and clocks checks alone.
+S7.3 is the tree stage with a late-leaf remedy in flow/cts.tcl (not
+committed) on S7.1's placed database, timed after the post-tree repair;
+its global route at 2 threads was stopped. S7.4 is a clean-checkout
+``make signoff`` of commit c2165fd, stopped in its global route when the
+first try of S7.5 showed that its later ECO rounds would stop on a name
+clash. S7.5 is a fifth ECO round on S7.2's route outside the flow with
+the flow of commit 8a4fbbd and a late-leaf remedy in the ECO (not
+committed), with the same three signoff checks.
