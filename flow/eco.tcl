@@ -31,12 +31,13 @@ spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef $stal
 read_spef $build_dir/6_4_eco_input.spef
 report_stage_slack 6_4_before
 
-# Slew misses on the extracted route. The estimate and the SPEF are read
-# again without the changed nets, since the resizer stops on nets created
-# in between (EST-0104).
-set slew_nets [resize_slew_drivers]
+# Slew misses and late port registers on the extracted route. The estimate
+# and the SPEF are read again without the changed nets, since the resizer
+# stops on nets created in between (EST-0104).
+set slew_nets  [resize_slew_drivers]
+set clock_nets [rehang_late_leaves]
 estimate_parasitics -placement
-spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef [concat $stale_nets $slew_nets]
+spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef [concat $stale_nets $slew_nets $clock_nets]
 read_spef $build_dir/6_4_eco_input.spef
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/route_setup.tcl
+source flow/clock_taps.tcl
 
 proc record_placement {name} {
   upvar 1 $name place
@@ -362,4 +363,71 @@ proc resize_slew_drivers {} {
   }
   puts "electrical: $resized drivers resized, $buffered buffers inserted"
   return [lsort -unique $::slew_nets]
+}
+
+# A leaf net hung with more buffers slowed its own registers' edges to 95 ps
+# at TT (run S7.5), so taps are taken from nets that drive buffers only.
+proc drives_buffers_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A free-running leaf whose port registers land over 30 ps after the clk_core
+# mean is hung on an earlier tap, aiming its latest port register 10 ps after
+# the mean (the result registers sat 68 ps late behind a repeater, run S7.2).
+# The changed nets are returned.
+proc rehang_late_leaves {} {
+  set block [ord::get_db_block]
+  set port_set [dict create]
+  foreach name [port_registers] {
+    dict set port_set $name 1
+  }
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [dict get $means slow]
+  set leaves [dict create]
+  dict for {pin corners} $pins {
+    if {[dict exists $port_set [instance_of [get_full_name $pin]]]} {
+      set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+      set offset [expr {1e12 * ([dict get $corners slow] - $mean)}]
+      if {![dict exists $leaves $net_name] || $offset > [dict get $leaves $net_name]} {
+        dict set leaves $net_name $offset
+      }
+    }
+  }
+
+  set taps [tree_taps]
+  set changed {}
+  dict for {net_name offset} $leaves {
+    set leaf [clock_driver [$block findNet $net_name]]
+    if {$offset < 30.0 || $leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set input [[$leaf findITerm A] getNet]
+    if {[tree_source $input] ne "clk_core"} {
+      continue
+    }
+    set arrival [slow_arrival [$leaf getName]/A]
+    set earlier {}
+    foreach tap $taps {
+      if {[lindex $tap 2] < $arrival - 5.0 && [lindex $tap 0] ne $input && [drives_buffers_only [lindex $tap 0]]} {
+        lappend earlier $tap
+      }
+    }
+    if {![llength $earlier]} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set tap [best_tap $earlier [um $x] [um $y] [expr {$arrival - $offset + 10.0}] 0.0]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [lindex $tap 0]
+    lappend changed [$input getName] [[lindex $tap 0] getName]
+    puts [format "clock: leaf %s with port registers up to %+.1f ps moves from %s to %s at %.1f ps" \
+      [$leaf getName] $offset [$input getName] [[lindex $tap 0] getName] [lindex $tap 2]]
+  }
+  return $changed
 }

@@ -27,7 +27,7 @@ finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/5_1_cts.sha: $(STAMP_DIR)/3_4_dpl.sha flow/cts.tcl $(ROUTE_SETUP) $(LIB_TYPICAL) FORCE
+$(STAMP_DIR)/5_1_cts.sha: $(STAMP_DIR)/3_4_dpl.sha flow/cts.tcl flow/clock_taps.tcl $(ROUTE_SETUP) $(LIB_TYPICAL) FORCE
 	$(call update_stamp)
 
 $(BUILD_DIR)/5_1_cts.odb: $(STAMP_DIR)/5_1_cts.sha $(BUILD_DIR)/3_4_dpl.odb
@@ -67,7 +67,7 @@ $(BUILD_DIR)/6_2_droute.spef: $(STAMP_DIR)/6_3_extract.sha $(BUILD_DIR)/6_2_drou
 
 # Functional repair in one session, then shift-mode hold and the route in
 # another, since one session holds one set of constraints
-$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco_setup.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_SHIFT) FORCE
+$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco_setup.tcl flow/clock_taps.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_SHIFT) FORCE
 	$(call update_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/6_2_droute.spef
