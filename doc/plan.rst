@@ -682,7 +682,12 @@ corner, since the SRAM inputs need 50 ps of hold at every corner. Long clock
 wires then get repeaters. A repeater that drives two or more loads over the
 clock slew limit on the extracted route is moved to the centre of its loads
 in the routed ECO, since at the source end of its net it clocked the
-registers behind it up to 90 ps late (run S6.4).
+registers behind it up to 90 ps late (run S6.4). A free-running leaf whose
+port registers still land more than 30 ps after the register mean on the
+extracted route is hung in the routed ECO on an earlier tap that drives
+buffers only, aiming 10 ps after the mean. The result registers came
+68 ps late behind such a repeater (run S7.2) and 36.2 ps after the move
+(run S7.7).
 
 Every other clock gate is moved to the centre of its registers before the
 tree is built, so that its branch starts beside its sinks. Port registers
@@ -753,6 +758,14 @@ Merge decision                      One cycle                       scripts/late
 Node latency                        30 cycles                       scripts/latency_probe.tcl
 Throughput                          Ratio 1.05                      Workload run, signoff goal
 ==================================  ==============================  =================================
+
+Slew is repaired on placement and global-route parasitics and again in the
+routed ECO. A net that the router detours can miss the 320 ps limit on the
+extracted route while its Steiner tree passes, so the ECO sizes up the
+driver of every net over 288 ps on the extracted parasitics, or buffers it
+half way to its far loads where the driver is already strong. A constant
+output gets a tie cell of its own at its pin, since one tie cell for all of
+them placed their port buffers 300 um from their pins (run S6.7).
 
 ``make signoff`` runs the whole signoff configuration in both modes, func and
 shift, at every corner, and then each of these scripts on the final database,
