@@ -327,50 +327,49 @@ as their LEF pins.
 10. Sign-off state
 ==================
 
-The block is not signed off. Release 1.0 is the build of run S6.7, where
-``make signoff`` gave SIGNOFF OPEN with 24 checks passing and every own
-check passing. The state of every check is listed below with the run that
-gave its figure. The runs are described in the run records.
+The block is not signed off. Release 1.0 is the build that ``make
+signoff`` made from a clean checkout of commit 8a4fbbd (run S7.6). With
+the release's pending list, signoff on that build passes 25 checks and
+leaves ir and clocks open (run S7.10), and every own check passes. The
+state of every check is listed below with the run that gave its figure.
+The runs are described in the run records.
 
 =====================================  ==================  ==========================================  ===========  ===========
 Check                                  Limit               Figure                                      Run          State
 =====================================  ==================  ==========================================  ===========  ===========
-Setup, both clocks, both modes         WNS >= 0            +5.0 ps on clk_core at SS, clk_noc +18.4    S6.7         Met
-                                                           ps in the flow's extraction
-Hold, SS and TT, both modes            WNS >= 0            Met                                         S6.7         Met
-Hold, FF, both modes                   WNS >= 0            -1.3 ps on 2 endpoints (skid registers to   S6.7         Open
-                                                           the sibling FIFO's data inputs)
-Port registers from the clock mean     46.9 ps             66.9 ps, 9 of 585 (result registers late)   S6.7         Open
-Clock slew, register and macro pins    60 ps at TT         Passes                                      S6.7         Met
-Slew, every corner                     320 ps              53 pins over at SS (worst 596 ps, constant  S6.7         Open
-                                                           result bits), 18 at TT, 5 at FF
-Capacitance and fanout                 Liberty limits      No miss                                     S6.7         Met
-Workload power                         None                108.7 mW, 42.1 mW of it in the SRAMs        S6.7         Measured
-Static IR drop per rail                3% of 0.7 V         7.15% on VDD and 7.00% on VSS at 108.7 mW,  S6.7         Open
+Setup, both clocks, both modes         WNS >= 0            +14.9 ps on clk_core at SS                  S7.6         Met
+Hold, every corner, both modes         WNS >= 0            +2.1 ps at FF, +11.6 ps at TT, +23.0 ps     S7.6         Met
+                                                           at SS
+Port registers from the clock mean     46.9 ps             65.7 ps, 9 of 585 (result registers late)   S7.6         Open
+Clock slew, register and macro pins    60 ps at TT         Passes                                      S7.6         Met
+Slew, every corner                     320 ps              No miss                                     S7.6         Met
+Capacitance and fanout                 Liberty limits      No miss                                     S7.6         Met
+Workload power                         None                108.7 mW, 42.1 mW of it in the SRAMs        S7.6         Measured
+Static IR drop per rail                3% of 0.7 V         7.13% on VDD and 7.01% on VSS at 108.7 mW,  S7.6         Open
                                                            worst at (185.8, 77.0) um
-Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S6.4         Met
+Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S7.6         Met
                                        of M6 and M7
-Global-route overflow                  0                   0 on the clocked design                     S6.4         Met
-Detailed route                         Clean               No router marker after each route           S6.4, S6.7   Met
-DRC                                    Clean               Clean on 87 of the 435 windows              S6.7         Met on the
+Global-route overflow                  0                   0 on the clocked design                     S7.6         Met
+Detailed route                         Clean               No router marker after each route           S7.6         Met
+DRC                                    Clean               Clean on 87 of the 435 windows              S7.6         Met on the
                                                                                                                     sampled
                                                                                                                     windows
-LVS                                    Clean               Passes                                      S6.7         Met
+LVS                                    Clean               Passes                                      S7.6         Met
 Starting utilization                   46%                 45.95%                                      S6.4         Met
-Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S6.7         Met
+Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S7.6         Met
                                                            of branches, 29 of 30 and 19 of 20 mutants
-Gate-level simulation                  Pass                24 of 24, both netlists                     S6.7         Met
-Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S6.7         Met
-Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S6.7         Met
-Four-state reset                       No unknown control  RTL and final netlist pass                  S6.7         Met
+Gate-level simulation                  Pass                24 of 24, both netlists                     S7.6         Met
+Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S7.6         Met
+Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S7.6         Met
+Four-state reset                       No unknown control  RTL and final netlist pass                  S7.6         Met
                                        output
-Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S6.7         Met
-Throughput ratio                       1.05                1.0259                                      S6.7         Met
-Views agree                            Pass                941 signal ports and 2 supplies agree       S6.7         Met
+Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S7.6         Met
+Throughput ratio                       1.05                1.0259                                      S7.6         Met
+Views agree                            Pass                941 signal ports and 2 supplies agree       S7.6         Met
 =====================================  ==================  ==========================================  ===========  ===========
 
 The Liberty models leave out the constraints' timing derates. A top that
 applies no derate of its own therefore reads the setup and hold checks of
 in_tvalid 9 to 21 ps smaller and the clock-to-output arc of res_tvalid 22
-to 38 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S6.7).
+to 38 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S7.6).
 Without the derates on both sides, model and block agree within 0.8 ps.

@@ -2,9 +2,9 @@
 .. 013_clean_release.rst  Slew and clock fixes, clean-checkout release runs
 .. ----------------------------------------------------------------------------
 
-==============================================================
-Runs S7.1 to S7.8: slew and clock fixes, clean-checkout builds
-==============================================================
+===============================================================
+Runs S7.1 to S7.10: slew and clock fixes, clean-checkout builds
+===============================================================
 
 1. Slew at its cause in the routed ECO (S7.2)
 =============================================
@@ -65,7 +65,7 @@ area, and the repeater sits 48 um from the branch buffer that drives it
 input slews at 113 ps at TT. The first round of the ECO had moved this
 repeater from the source end of its net to the centre of its loads (S6.6),
 which took the offset from 91.7 to 65.2 ps. The tree's own balancing pass
-(flow/cts.tcl) bought buffers for early port registers and moved late
+(flow/cts.tcl) gave early port registers a buffer of their own and moved late
 clock gates to earlier taps, but it had no remedy for a late free-running
 leaf, so it left these leaves at +43.9 ps after the tree.
 
@@ -89,14 +89,38 @@ clock edges slowed::
     fail port_skew/func/SS/clk_core: 0.057923 ns (at most 0.046875), u_result.result_batch_id[8]$_DFFE_PP_/CLK at 0.4072, mean 0.3493; 9 of 585 port registers over
     fail slew/func/TT: 95.114 ps (at most 60), u_ingress.root_slot[5]$_DFFE_PP_/CLK; 1 of 9154 pins over
 
-=====================================  ============  ============
-Figure                                 S7.2          S7.5
-=====================================  ============  ============
-Port registers from the mean, SS       68.0 ps       57.9 ps
-Port registers from the mean, TT       59.5 ps       49.6 ps
-Port registers from the mean, FF       56.1 ps       45.5 ps
-Clock slew at register pins, TT        23.4 ps       95.1 ps
-=====================================  ============  ============
+S7.7 repeated S7.5 on the same route with the taps limited to nets that
+drive buffers only. Two leaves moved to clknet_3_2_0 (the branch buffer
+ahead of the repeater) and one to net4316, and every clocks item passed::
+
+    PASS  clocks       16 of 16 items passed, 639 s
+    PASS  electrical   13 of 13 items passed, 230 s
+    fail hold/func/FF: -0.001158 ns (at least 0), u_ingress.batch_id[2]$_DFFE_PP_/QN to u_ingress.batch_id[14]$_DFFE_PP_/SI; 2 of 19497 endpoints miss, by 0.001947 ns in all
+
+The two hold misses are scan hops between registers on the moved leaves,
+which the round repaired on estimated clock wires. S7.8 ran one more round
+on that route. It mended both, and clocks and electrical passed again, but
+its reroute left one new miss at an SRAM input, 8.7 ps short at FF::
+
+    fail hold/func/FF: -0.008663 ns (at least 0), u_ingress.g_skid[0].data_q[143]$_DFF_P_/QN to u_sib_fifo_hi.u_macro/wd_in[15]; 1 of 19497 endpoints miss, by 0.008663 ns in all
+
+Each round repairs hold with a 5 ps margin on the parasitics of the route
+before it, and its own reroute moves the sibling FIFO's inputs by more
+than that (section 8 of the record of runs S6.1 to S6.9 saw the same). The
+remedy is in the routed ECO from commit fe20a14 on, and was not in the
+clean-checkout builds S7.1 and S7.6.
+
+=====================================  ============  ============  ============
+Figure                                 S7.2          S7.5          S7.7
+=====================================  ============  ============  ============
+Port registers from the mean, SS       68.0 ps       57.9 ps       36.2 ps
+Port registers from the mean, TT       59.5 ps       49.6 ps       34.0 ps
+Port registers from the mean, FF       56.1 ps       45.5 ps       32.9 ps
+Clock slew at register pins, TT        23.4 ps       95.1 ps       24.1 ps
+Setup, clk_core, SS                    +12.0 ps      +7.0 ps       +7.7 ps
+Hold at FF                             +2.2 ps       +5.3 ps       -1.2 ps
+Hold at FF, next round (S7.8)                                      -8.7 ps
+=====================================  ============  ============  ============
 
 3. Runs that stopped
 ====================
@@ -151,3 +175,77 @@ unchanged, since commit a06757e carries neither fix of sections 1 and 2.
 Every own check passed (floorplan, SLVT share 0.29%, no shape above M7,
 scan shift through 16 chains, four-state reset on the RTL and the final
 netlist, latency, views).
+
+5. Run S7.6: make signoff from a clean checkout of 8a4fbbd
+==========================================================
+
+S7.6 cloned commit 8a4fbbd (three ECO rounds with the slew edits of
+section 1 and the name fix) into a new folder with no build folder, and
+ran ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record``. It reached the
+end in 3 hours 42 minutes, beside S7.1, S7.5 and S7.7 on the same machine.
+The global route reproduced S7.1's figures, and the extracted route read
+-112.9 ps of setup and -56.1 ps of hold before the ECO. The rounds'
+slew edits are listed below.
+
+=======  ========================  =========  ========  ============
+Round    Nets over 288 ps, passes  Resized    Buffers   Constant
+                                                        outputs moved
+=======  ========================  =========  ========  ============
+1        122, 21, 3                126        44        30
+2        12, 1, 0                  12         1         0
+3        5, 0                      5          0         0
+=======  ========================  =========  ========  ============
+
+Every route converged to no marker. Signoff ended::
+
+    fail pending/* nothing fails under the pending row mpv:slack: remove the row
+    fail pending/* nothing fails under the pending row mpv:electrical: remove the row
+    fail port_skew/func/SS/clk_core: 0.065712 ns (at most 0.046875), u_result.result_batch_id[8]$_DFFE_PP_/CLK at 0.4155, mean 0.3498; 9 of 585 port registers over
+    fail drop/VDD: 7.1307 % (at most 3), 49.9 mV at wire1723 (185.814, 76.95)
+    SIGNOFF FAIL mpv (not signed off): 23 passed; failed: slack, electrical; open: ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every slack and electrical item passed, so both checks failed only on
+their pending rows, which the commit still held. Clocks and IR stay open
+with the causes of section 2 and of the record of runs S5.1 to S5.9. Every
+own check passed: floorplan, SLVT share 0.28%, no shape above M7 (870,042
+shapes), scan shift through 16 chains of 9,150 flops, four-state reset on
+the RTL and the final netlist, merge and node latency, and the views'
+agreement (941 signal ports and 2 supplies).
+
+=====================================  ============  ============  ============
+Figure                                 S6.7          S7.1          S7.6
+=====================================  ============  ============  ============
+Commit                                 ccb0af3       a06757e       8a4fbbd
+Clean checkout                         no            yes           yes
+ECO rounds                             2             3             3
+Setup, clk_core, SS                    +5.0 ps       +6.4 ps       +14.9 ps
+Hold at FF                             -1.3 ps       +3.6 ps       +2.1 ps
+Port registers from the mean, SS       66.9 ps       62.2 ps       65.7 ps
+Slew misses at SS / TT / FF            53 / 18 / 5   50 / 16 / 5   0 / 0 / 0
+Power                                  108.71 mW     108.72 mW     108.67 mW
+IR drop VDD / VSS                      7.15 / 7.00%  7.15 / 7.01%  7.13 / 7.01%
+Placed cells                           n/a           62,627        62,726
+Cell area                              9,664 um2     9,656 um2     9,656 um2
+=====================================  ============  ============  ============
+
+6. Runs S7.9 and S7.10: the release runs
+========================================
+
+The release commit removes the pending rows for slack and electrical,
+which S7.6 closed, and brings the rows for clocks and IR to S7.6's
+figures. Both runs read the build of S7.6 with that pending list, side by
+side at 7 threads each, in their own output folders. S7.10 is
+``signoff run signoff/mpv.toml --record``, and S7.9 is ``signoff run
+signoff/mpv.toml --release``::
+
+    SIGNOFF OPEN mpv (not signed off): 25 passed; open: ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL mpv (not signed off): 26 passed; failed: ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Under the release bars nothing may stay open, so ir and clocks fail
+there. The record check passed in S7.9 against the 16 figures that S7.6
+and S7.10 wrote to runs/signoff.csv, which the release commit carries.
+The lock check was not applicable in either run, because the clean
+checkout does not stand beside the locked limits that it was copied from,
+and the copy in signoff/mpv.limits.toml equals them (checked in the
+working folder). The verdict lines of S7.6, S7.9 and S7.10 and the own
+checks of S7.6 are in runs/excerpts.

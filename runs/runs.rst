@@ -81,6 +81,11 @@ S7.2   c2165fd  eco        +12.0 (func SS)         0              +2.2    n/a   
 S7.3   a06757e  cts        +9.5 / +92.0            0              +2.7    n/a       n/a     n/a        n/a         n/a     013_clean_release.rst
 S7.4   c2165fd  groute     stopped (replaced)      n/a            n/a     n/a       n/a     n/a        n/a         n/a     013_clean_release.rst
 S7.5   8a4fbbd  eco        +7.0 (func SS)          0              +5.3    n/a       0       n/a        n/a         n/a     013_clean_release.rst
+S7.6   8a4fbbd  signoff    +14.9 (func SS)         0              +2.1    0         0       7.13%      9,656       49,327  013_clean_release.rst
+S7.7   fe20a14  eco        +7.7 (func SS)          0              -1.2    n/a       0       n/a        n/a         n/a     013_clean_release.rst
+S7.8   fe20a14  eco        +16.2 (func SS)         0              -8.7    n/a       0       n/a        n/a         n/a     013_clean_release.rst
+S7.9   8a4fbbd  release    +14.9 (func SS)         0              +2.1    n/a       0       7.13%      9,656       49,327  013_clean_release.rst
+S7.10  8a4fbbd  signoff    +14.9 (func SS)         0              +2.1    n/a       0       7.13%      9,656       49,327  013_clean_release.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -172,3 +177,11 @@ first try of S7.5 showed that its later ECO rounds would stop on a name
 clash. S7.5 is a fifth ECO round on S7.2's route outside the flow with
 the flow of commit 8a4fbbd and a late-leaf remedy in the ECO (not
 committed), with the same three signoff checks.
+
+S7.6 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 8a4fbbd: the release build. S7.7 is a fifth ECO round on S7.2's
+route outside the flow with the late-leaf move of commit fe20a14, and
+S7.8 one more round on S7.7's route, each with signoff's slack,
+electrical and clocks checks alone. S7.9 (``--release``) and S7.10
+(``--record``) are signoff on S7.6's build with the release's pending
+list.

@@ -12,7 +12,7 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of release 1.0 (run S6.7), written by
+The picture is the routed design of release 1.0 (run S7.6), written by
 `flow/finish.tcl`: node queues upright against the north edge, the root
 table north of the sibling FIFO, the sibling FIFO against the south edge,
 index queues in the west corners, the permutation ring east of the macros,
@@ -20,17 +20,23 @@ M7 straps in pink. Its placement, coloured by unit with the macros labelled
 and the grid shown, is in doc/mpv_placed.png, and the VDD drop map of its
 signoff in doc/mpv_ir.png.
 
-**Status: release 1.0, not signed off.** `make signoff` on the release
-build (run S6.7) ends SIGNOFF OPEN: 24 checks pass, among them bench,
-gatesim, coverage, mutants, equivalence, structure, crossings, routing,
-LVS, DRC (on the deck's 87 sampled windows), grid, power, macros and the
-constraint checks, and every own check passes. Four stay open, each in
-signoff/pending with its figure: slack (hold 1.3 ps short at FF on two
-endpoints; setup is met), clocks (nine result registers 66.9 ps from the
-clk_core mean against 46.9 ps), electrical (53 slew misses at SS) and IR
-(7.15% against 3%). `signoff run --release` on the same build fails on
-those four (run S6.8). The release record is doc/release.rst, and the
-integration notes for the chip team are doc/integration.rst.
+**Status: release 1.0, not signed off.** Release 1.0 is the build that
+`make signoff` made from a clean checkout of commit 8a4fbbd with an empty
+build folder (run S7.6). Setup, hold, slew, capacitance and fanout are met
+at every corner in both modes, and 25 checks pass with the pending list of
+the release (run S7.10), among them bench, gatesim, coverage, mutants,
+equivalence, structure, crossings, routing, LVS, DRC (on the deck's 87
+sampled windows), grid, power, macros and the constraint checks. Every own
+check passes. Two stay open, each in signoff/pending with its figure:
+clocks (nine result registers 65.7 ps from the clk_core mean against
+46.9 ps) and IR (7.13% against 3%). `signoff run --release` on the same
+build fails on those two (run S7.9). The clean-checkout run itself ended
+SIGNOFF FAIL, because the pending list of commit 8a4fbbd still held rows
+for slack and electrical, which that run closed. The routed ECO of commit
+fe20a14, later than the release build, moves the late result leaves to an
+earlier tap and passed the clocks check on a trial route (run S7.7); no
+clean build with it has been made. The release record is doc/release.rst,
+and the integration notes for the chip team are doc/integration.rst.
 
 **RTL.** The RTL was frozen at commit 1bbacb2. One change followed, justified
 by the power report of run S4.13: each SRAM clock is gated by its chip
@@ -42,33 +48,34 @@ at commit 0c7ee05. The outline is final: die 287.28 x 143.64 um
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst). S6.4 is `make` with the flow of commit
-ccb1d82 up to the extracted detailed route; S6.7 is `make signoff` on the
-release build, whose two routed ECO rounds (commit ccb0af3) start from that
-route. S6.8 is `signoff run --release` on the same build.
+[runs/runs.rst](runs/runs.rst). S7.6 is `make signoff` from a clean
+checkout of commit 8a4fbbd, whose three routed ECO rounds size up the
+drivers of detoured nets and give each constant output its own tie cell.
+S7.10 is signoff on the same build with the release's pending list, and
+S7.9 is `signoff run --release` on it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +5.0 ps (clk_core), clk_noc +18.4 ps in the flow's extraction | S6.7, ccb0af3 | met |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | met at SS and TT; -1.3 ps at FF on 2 endpoints (skid registers to the sibling FIFO's data inputs); a third ECO round outside the flow met every slack item (+3.3 ps hold at FF) | S6.7; S6.9 | open |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 66.9 ps, 9 of 585 (result registers late) | S6.7 | open |
-| Clock slew at register and macro clock pins, TT | 60 ps | passes | S6.7 | met |
-| Slew, capacitance, fanout at every corner | no miss | 53 slew misses at SS (worst 596 ps, constant result bits), 18 at TT, 5 at FF; no capacitance or fanout miss | S6.7 | open |
-| Global-route overflow | 0 | 0 on the clocked design | S6.4, ccb1d82 | met |
-| Routing | clean | no router marker after each route | S6.4, S6.7 | met |
-| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S6.7 | met on the sampled windows |
-| LVS | clean | passes | S6.7 | met |
-| Static IR drop per rail | at most 3% | 7.15% VDD, 7.00% VSS at 108.7 mW; three attempts recorded (runs/011), the best routed figure 6.19% VSS in S5.5 | S6.7; S5.5 | open |
-| Starting utilization | 46% | 45.95% | S6.4 | met |
-| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S6.4 | met |
-| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S6.7 (`make own-checks`) | met |
-| Four-state reset, no unknown control output | pass | RTL and final netlist pass | S6.7 | met |
-| Merge decision | one cycle | 1 cycle a decision | S6.7 (`make check-latency`) | met |
-| Node latency, no contention | at most 30 cycles | 28 cycles | S6.7 | met |
-| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.21% branches, 29/30 and 19/20 mutants | S6.7 | pass |
+| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +14.9 ps (clk_core) | S7.6, 8a4fbbd | met |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | +2.1 ps at FF, +11.6 ps at TT, +23.0 ps at SS | S7.6 | met |
+| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 65.7 ps, 9 of 585 (result registers late); 36.2 ps on a trial route with the ECO of fe20a14 | S7.6; S7.7 | open |
+| Clock slew at register and macro clock pins, TT | 60 ps | passes | S7.6 | met |
+| Slew, capacitance, fanout at every corner | no miss | no miss | S7.6 | met |
+| Global-route overflow | 0 | 0 on the clocked design | S7.6 | met |
+| Routing | clean | no router marker after each route | S7.6 | met |
+| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S7.6 | met on the sampled windows |
+| LVS | clean | passes | S7.6 | met |
+| Static IR drop per rail | at most 3% | 7.13% VDD, 7.01% VSS at 108.7 mW; three attempts recorded (runs/011), the best routed figure 6.19% VSS in S5.5 | S7.6; S5.5 | open |
+| Starting utilization | 46% | 45.95% | S6.4, ccb1d82 | met |
+| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S7.6 | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S7.6 (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL and final netlist pass | S7.6 | met |
+| Merge decision | one cycle | 1 cycle a decision | S7.6 (`make check-latency`) | met |
+| Node latency, no contention | at most 30 cycles | 28 cycles | S7.6 | met |
+| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.22% branches, 29/30 and 19/20 mutants; the survivor in select (load_right) has no test that catches it | S7.6 | pass |
 | Surviving mutants caught by a test | both | both stop the bench on an assertion (`make check-assertions`) | S5.1, 0c7ee05 | met |
-| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S6.7 (`make check-views`) | met |
-| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,327 | S6.7 | met |
+| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S7.6 (`make check-views`) | met |
+| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,327 | S7.6 | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
@@ -99,8 +106,8 @@ floorplan and scan target check on the placed database, the own checks on
 bad inputs (`make check-own-faults`) and `signoff run --early` on the placed
 database, and prints `N passed, N failed`.
 
-`make finish` runs the flow to the final database, netlist and GDS (both
-routed ECO rounds included). `make views` builds the hand-off views in
+`make finish` runs the flow to the final database, netlist and GDS (all
+three routed ECO rounds included). `make views` builds the hand-off views in
 build/mpv/views from it (GDS, LEF abstract, netlists for LVS and timing,
 SPEF and a Liberty model at SS, TT and FF, the SDC of each mode, the pin
 order and the stack set-up script), and `make check-views` checks that
