@@ -16,7 +16,7 @@ release build was made by ``make signoff`` from a clean checkout of that
 commit with no build folder (run S7.6). The release commit, 7f9369d,
 adds the records, these documents and the pending list that matches the
 build. Between the two, commit 0ee953a rewrote the views script with
-byte-identical output (checked on the views of run S6.7), and commit
+identical output apart from the SPEF date line (checked on the views of run S6.7), and commit
 fe20a14 added the late-leaf move to the routed ECO, which the release
 build does not contain. No clean build of the release commit itself was
 made. The block is not signed off, because clocks and IR stay open.
