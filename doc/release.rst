@@ -13,11 +13,11 @@ Release 1.0 of ``mpv`` is the full-size design, synthesized from the RTL
 frozen at commit 1bbacb2 with the SRAM clock gates of commit defdb1a, and
 placed, clocked, routed and repaired by the flow of commit 8a4fbbd. The
 release build was made by ``make signoff`` from a clean checkout of that
-commit with no build folder (run S7.6). The release commit, 7f9369d,
-adds the records, these documents and the pending list that matches the
-build. Between the two, commit 0ee953a rewrote the views script with
-identical output apart from the SPEF date line (checked on the views of run S6.7), and commit
-fe20a14 added the late-leaf move to the routed ECO, which the release
+commit with no build folder (run S7.6). The release commit, 7f9369d, adds
+the records, these documents and the pending list that matches the build.
+Between the two, commit 0ee953a rewrote the views script with identical
+output apart from the SPEF date line (checked on the views of run S6.7), and
+commit fe20a14 added the late-leaf move to the routed ECO, which the release
 build does not contain. No clean build of the release commit itself was
 made. The block is not signed off, because clocks and IR stay open.
 
