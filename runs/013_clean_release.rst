@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ===============================================================
-Runs S7.1 to S7.10: slew and clock fixes, clean-checkout builds
+Runs S7.1 to S7.11: slew and clock fixes, clean-checkout builds
 ===============================================================
 
 1. Slew at its cause in the routed ECO (S7.2)
@@ -249,3 +249,23 @@ checkout does not stand beside the locked limits that it was copied from,
 and the copy in signoff/mpv.limits.toml equals them (checked in the
 working folder). The verdict lines of S7.6, S7.9 and S7.10 and the own
 checks of S7.6 are in runs/excerpts.
+
+7. Run S7.11: the late-leaf ECO on the release route
+====================================================
+
+S7.11 ran two more ECO rounds with the flow of commit fe20a14 on the route
+and SPEF of S7.6's third round, outside the flow (8 threads), then the
+finish stage and signoff's slack, electrical and clocks checks. The first
+round moved the three result leaves to clknet_3_2_0, and the second
+repaired the hold misses that the move left (-3.4 ps on 4 endpoints in
+the flow's extraction). All three checks passed::
+
+    PASS  electrical   13 of 13 items passed, 348 s
+    PASS  slack        36 of 36 items passed, 349 s
+    figures: period_ns=0.9375 setup_slack_ns=0.01867 hold_slack_ns=0.005051
+
+The port registers lie within 35.3 ps of the clk_core mean at SS (26.1 ps
+at TT, 21.1 ps at FF), and the clock slew at register pins is 24.4 ps at
+TT. This is a trial on the release route and not a clean build, so the
+release stays open on clocks until a clean build of the current flow
+confirms it.

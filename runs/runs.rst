@@ -86,6 +86,7 @@ S7.7   fe20a14  eco        +7.7 (func SS)          0              -1.2    n/a   
 S7.8   fe20a14  eco        +16.2 (func SS)         0              -8.7    n/a       0       n/a        n/a         n/a     013_clean_release.rst
 S7.9   8a4fbbd  release    +14.9 (func SS)         0              +2.1    n/a       0       7.13%      9,656       49,327  013_clean_release.rst
 S7.10  8a4fbbd  signoff    +14.9 (func SS)         0              +2.1    n/a       0       7.13%      9,656       49,327  013_clean_release.rst
+S7.11  fe20a14  eco        +18.7 (func SS)         0              +5.1    n/a       0       n/a        n/a         n/a     013_clean_release.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -184,4 +185,6 @@ route outside the flow with the late-leaf move of commit fe20a14, and
 S7.8 one more round on S7.7's route, each with signoff's slack,
 electrical and clocks checks alone. S7.9 (``--release``) and S7.10
 (``--record``) are signoff on S7.6's build with the release's pending
-list.
+list. S7.11 is two ECO rounds of
+commit fe20a14 on S7.6's route outside the flow, with the same three
+signoff checks.

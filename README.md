@@ -34,8 +34,9 @@ build fails on those two (run S7.9). The clean-checkout run itself ended
 SIGNOFF FAIL, because the pending list of commit 8a4fbbd still held rows
 for slack and electrical, which that run closed. The routed ECO of commit
 fe20a14, later than the release build, moves the late result leaves to an
-earlier tap and passed the clocks check on a trial route (run S7.7); no
-clean build with it has been made. The release record is doc/release.rst,
+earlier tap. Two rounds of it on the release route passed the clocks,
+slack and electrical checks (run S7.11, 35.3 ps); no clean build with it
+has been made. The release record is doc/release.rst,
 and the integration notes for the chip team are doc/integration.rst.
 
 **RTL.** The RTL was frozen at commit 1bbacb2. One change followed, justified
@@ -58,7 +59,7 @@ S7.9 is `signoff run --release` on it.
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +14.9 ps (clk_core) | S7.6, 8a4fbbd | met |
 | Hold at SS, TT and FF, both modes | WNS >= 0 | +2.1 ps at FF, +11.6 ps at TT, +23.0 ps at SS | S7.6 | met |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 65.7 ps, 9 of 585 (result registers late); 36.2 ps on a trial route with the ECO of fe20a14 | S7.6; S7.7 | open |
+| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 65.7 ps, 9 of 585 (result registers late); 35.3 ps with two rounds of the ECO of fe20a14 on the release route | S7.6; S7.11 | open |
 | Clock slew at register and macro clock pins, TT | 60 ps | passes | S7.6 | met |
 | Slew, capacitance, fanout at every corner | no miss | no miss | S7.6 | met |
 | Global-route overflow | 0 | 0 on the clocked design | S7.6 | met |
