@@ -65,10 +65,11 @@ check-scan: $(CELL_MODELS)
 	    -models "$(MACRO_MODELS)" -cells "$(CELL_MODELS)"
 
 # ----------------------------------------------------------------------------
-# Queue-write assertions
+# Assertions against the surviving mutants
 # ----------------------------------------------------------------------------
 
 # The two mutants that the bench cannot see at the ports must each stop the
-# bench on an assertion
+# bench on an assertion; the pair-shape checker must hold in every bench run
+# and stop on a merge that gives a pair job its sibling on the left
 check-assertions:
 	tests/assertions/run.sh $(CHECK_DIR)/assertions $(KIT_SEQ_MODEL)

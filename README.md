@@ -100,7 +100,8 @@ make ci
 ```
 
 It runs the stack QA test, the model's self-test, a check that the committed
-cases equal the generator's output, the ring's unit bench, `signoff run
+cases equal the generator's output, the ring's unit bench, the assertions
+against the surviving mutants (`make check-assertions`), `signoff run
 --only lock,design,bench,coverage,mutants`, the flow through detailed
 placement, a check that the committed feed points equal the grid's, the
 floorplan and scan target check on the placed database, the own checks on
