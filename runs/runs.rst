@@ -87,6 +87,9 @@ S7.8   fe20a14  eco        +16.2 (func SS)         0              -8.7    n/a   
 S7.9   8a4fbbd  release    +14.9 (func SS)         0              +2.1    n/a       0       7.13%      9,656       49,327  013_clean_release.rst
 S7.10  8a4fbbd  signoff    +14.9 (func SS)         0              +2.1    n/a       0       7.13%      9,656       49,327  013_clean_release.rst
 S7.11  fe20a14  eco        +18.7 (func SS)         0              +5.1    n/a       0       n/a        n/a         n/a     013_clean_release.rst
+S8.1   af82af0  signoff    +16.6 (func SS)         0              +5.5    0         0       7.13%      9,611       49,327  014_clean_signoff.rst
+S8.2   af82af0  release    +16.6 (func SS)         0              +5.5    n/a       0       7.13%      9,611       49,327  014_clean_signoff.rst
+S8.3   3f516e0  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     014_clean_signoff.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -188,3 +191,9 @@ electrical and clocks checks alone. S7.9 (``--release``) and S7.10
 list. S7.11 is two ECO rounds of
 commit fe20a14 on S7.6's route outside the flow, with the same three
 signoff checks.
+
+S8.1 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit af82af0, the first clean build with the late-leaf ECO of commit
+fe20a14: SIGNOFF OPEN, ir alone open. S8.2 is ``signoff run --release``
+on its build. S8.3 is the assertions run with the pair-shape checker
+(``make check-assertions``).
