@@ -12,32 +12,30 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of release 1.0 (run S7.6), written by
+The picture is the routed design of release 1.1 (run S8.1), written by
 `flow/finish.tcl`: node queues upright against the north edge, the root
 table north of the sibling FIFO, the sibling FIFO against the south edge,
 index queues in the west corners, the permutation ring east of the macros,
 M7 straps in pink. Its placement, coloured by unit with the macros labelled
-and the grid shown, is in doc/mpv_placed.png, and the VDD drop map of its
-signoff in doc/mpv_ir.png.
+and the grid shown, is in doc/mpv_placed.png (run S7.6, whose placement
+S8.1 repeats), and the VDD drop map of its signoff in doc/mpv_ir.png.
 
-**Status: release 1.0, not signed off.** Release 1.0 is the build that
-`make signoff` made from a clean checkout of commit 8a4fbbd with an empty
-build folder (run S7.6). Setup, hold, slew, capacitance and fanout are met
-at every corner in both modes, and 25 checks pass with the pending list of
-the release (run S7.10), among them bench, gatesim, coverage, mutants,
-equivalence, structure, crossings, routing, LVS, DRC (on the deck's 87
-sampled windows), grid, power, macros and the constraint checks. Every own
-check passes. Two stay open, each in signoff/pending with its figure:
-clocks (nine result registers 65.7 ps from the clk_core mean against
-46.9 ps) and IR (7.13% against 3%). `signoff run --release` on the same
-build fails on those two (run S7.9). The clean-checkout run itself ended
-SIGNOFF FAIL, because the pending list of commit 8a4fbbd still held rows
-for slack and electrical, which that run closed. The routed ECO of commit
-fe20a14, later than the release build, moves the late result leaves to an
-earlier tap. Two rounds of it on the release route passed the clocks,
-slack and electrical checks (run S7.11, 35.3 ps); no clean build with it
-has been made. The release record is doc/release.rst,
-and the integration notes for the chip team are doc/integration.rst.
+**Status: release 1.1, SIGNOFF OPEN, not signed off.** Release 1.1 is the
+build that `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` made from a
+clean checkout of commit af82af0 with an empty build folder (run S8.1,
+4 h 11 min). It ended SIGNOFF OPEN: 26 checks pass and one is open, the
+static IR drop (7.13% on VDD and 7.01% on VSS at 108.6 mW against 3%),
+which stays in signoff/pending with its figure and its three attempts.
+Setup, hold, port-register skew, clock slew, slew, capacitance and fanout
+are met at every corner in both modes, and bench, gatesim, coverage,
+mutants, equivalence, structure, crossings, routing, LVS, DRC (on the
+deck's 87 sampled windows), grid, power, macros, goals and the constraint
+checks pass. Every own check passes. `signoff run --release` on the same
+build fails only on the drop (run S8.2). The commits after af82af0 change
+the assertions run, documents, records and pending reasons, none of the
+flow's inputs; no clean build of them was made. The release record is
+doc/release.rst, and the integration notes for the chip team are
+doc/integration.rst.
 
 **RTL.** The RTL was frozen at commit 1bbacb2. One change followed, justified
 by the power report of run S4.13: each SRAM clock is gated by its chip
@@ -49,34 +47,35 @@ at commit 0c7ee05. The outline is final: die 287.28 x 143.64 um
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst). S7.6 is `make signoff` from a clean
-checkout of commit 8a4fbbd, whose three routed ECO rounds size up the
-drivers of detoured nets and give each constant output its own tie cell.
-S7.10 is signoff on the same build with the release's pending list, and
-S7.9 is `signoff run --release` on it.
+[runs/runs.rst](runs/runs.rst). S8.1 is `make signoff` from a clean
+checkout of commit af82af0, whose three routed ECO rounds size up the
+drivers of detoured nets, give each constant output its own tie cell and
+hang late free-running clock leaves on an earlier tap. S8.2 is `signoff
+run --release` on the same build.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +14.9 ps (clk_core) | S7.6, 8a4fbbd | met |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | +2.1 ps at FF, +11.6 ps at TT, +23.0 ps at SS | S7.6 | met |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | 65.7 ps, 9 of 585 (result registers late); 35.3 ps with two rounds of the ECO of fe20a14 on the release route | S7.6; S7.11 | open |
-| Clock slew at register and macro clock pins, TT | 60 ps | passes | S7.6 | met |
-| Slew, capacitance, fanout at every corner | no miss | no miss | S7.6 | met |
-| Global-route overflow | 0 | 0 on the clocked design | S7.6 | met |
-| Routing | clean | no router marker after each route | S7.6 | met |
-| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S7.6 | met on the sampled windows |
-| LVS | clean | passes | S7.6 | met |
-| Static IR drop per rail | at most 3% | 7.13% VDD, 7.01% VSS at 108.7 mW; three attempts recorded (runs/011), the best routed figure 6.19% VSS in S5.5 | S7.6; S5.5 | open |
+| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +16.6 ps (clk_core, ring stage 3 to stage 0) | S8.1, af82af0 | met |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | +5.5 ps at FF, +12.5 ps at TT, +24.0 ps at SS | S8.1 | met |
+| Port registers near the mean clock arrival | 5% of the period (46.9 ps clk_core, 41.7 ps clk_noc) | 34.8 ps clk_core, 21.4 ps clk_noc at SS; 0 of 585 and 0 of 576 over | S8.1 | met |
+| Clock slew at register and macro clock pins, TT | 60 ps | 23.7 ps | S8.1 | met |
+| Slew, capacitance, fanout at every corner | no miss | no miss; worst slew 307.4 ps at SS against 320 ps | S8.1 | met |
+| Global-route overflow | 0 | 0 on the clocked design | S8.1 | met |
+| Routing | clean | no router marker after each route | S8.1 | met |
+| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S8.1 | met on the sampled windows |
+| LVS | clean | passes | S8.1 | met |
+| Static IR drop per rail | at most 3% | 7.13% VDD, 7.01% VSS at 108.6 mW; three attempts recorded (runs/011), the best routed figure 6.19% VSS in S5.5 | S8.1; S5.5 | open |
 | Starting utilization | 46% | 45.95% | S6.4, ccb1d82 | met |
-| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S7.6 | met |
-| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S7.6 (`make own-checks`) | met |
-| Four-state reset, no unknown control output | pass | RTL and final netlist pass | S7.6 | met |
-| Merge decision | one cycle | 1 cycle a decision | S7.6 (`make check-latency`) | met |
-| Node latency, no contention | at most 30 cycles | 28 cycles | S7.6 | met |
-| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.22% branches, 29/30 and 19/20 mutants; the survivor in select (load_right) has no test that catches it | S7.6 | pass |
-| Surviving mutants caught by a test | both | both stop the bench on an assertion (`make check-assertions`) | S5.1, 0c7ee05 | met |
-| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S7.6 (`make check-views`) | met |
-| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,327 | S7.6 | met |
+| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S8.1 | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S8.1 (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL and final netlist pass | S8.1 | met |
+| Merge decision | one cycle | 1 cycle a decision | S8.1 (`make check-latency`) | met |
+| Node latency, no contention | at most 30 cycles | 28 cycles | S8.1 | met |
+| Throughput, node interval against the plan | at most 1.05 | 1.0259 | S8.1 | met |
+| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.22% branches, 29/30 and 19/20 mutants (survivors 13 and 110; mutant 100 set aside by signoff's rule) | S8.1 | pass |
+| Surviving mutants caught by a test | every survivor | 13 (ingress index_write) and 110 (merge push_valid) stop the bench on an assertion; mutant 100 (select load_right) differs only on a pair job with its sibling on the left, which no bench run takes (5,931 pair jobs checked) and no test can reach at the ports | S8.3, 3f516e0 (`make check-assertions`) | met for 13 and 110; 100 not caught |
+| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S8.1 (`make check-views`) | met |
+| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,327 (47,815 without buffers and ties) | S8.1 | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
