@@ -236,7 +236,7 @@ A run name is a run of the testbench ``mpv_tb``.
        share cap wherever the voltage map shows current, and the ring's
        current brought nearer the feed edges (section 11).
      - signoff ir on each attempt (runs S5.5, S5.7 and S5.8) and on the
-       release build (7.13% VDD at 108.7 mW, run S7.6). Still above 3%, so
+       release build (7.13% VDD at 108.6 mW, run S8.1). Still above 3%, so
        the item stays in the pending list with its best figure.
    * - R23
      - Setup closed at placement (0.0 ps) and failed after routing
@@ -248,8 +248,8 @@ A run name is a run of the testbench ``mpv_tb``.
        routed ECO stage. The layer RC is fitted against the extracted nets
        of the route (scripts/rc_fit.py).
      - The same paths placed, global-routed and extracted, compared in run
-       S5.4; signoff timing, setup +14.9 ps at SS after the routed ECO
-       (run S7.6).
+       S5.4; signoff timing, setup +16.6 ps at SS after the routed ECO
+       (run S8.1).
    * - R24
      - Port registers were up to 74.2 ps from the clk_core mean (limit
        46.9 ps). The result registers came early, the ingress skid
@@ -262,10 +262,11 @@ A run name is a run of the testbench ``mpv_tb``.
        From commit fe20a14 the routed ECO hangs a late free-running leaf
        on an earlier tap that drives buffers only.
      - The flow's clock report (run S5.4), signoff clocks and timing (runs
-       S5.5 and S7.6). The in_tdata hold miss is gone; nine result
-       registers stay 65.7 ps from the mean in the release build (S7.6),
-       so the row is open. The ECO of fe20a14 brought them within
-       36.2 ps on a trial route (run S7.7).
+       S5.5, S7.6 and S8.1). The in_tdata hold miss is gone. Nine result
+       registers stayed 65.7 ps from the mean in release 1.0 (S7.6); with
+       the ECO of fe20a14 the clean build of release 1.1 has every port
+       register within 34.8 ps of the clk_core mean and 21.4 ps of the
+       clk_noc mean at SS (S8.1), so the row is closed.
    * - R25
      - 671 pins were over the 320 ps slew limit at SS, and one clock pin
        had 80.2 ps of slew, 40 um from the compare clock gate's leaf
@@ -274,9 +275,9 @@ A run name is a run of the testbench ``mpv_tb``.
      - Clock gates start their branches at the centre of their registers,
        slow clock edges get a larger driver after the tree, and slew is
        repaired on global-route and extracted parasitics.
-     - signoff electrical and clocks (runs S5.5 and S7.6). Clock slew at
-       register and macro pins passes, and no slew miss remains at any
-       corner (S7.6).
+     - signoff electrical and clocks (runs S5.5, S7.6 and S8.1). Clock
+       slew at register and macro pins is 23.7 ps at worst, and no slew
+       miss remains at any corner (S8.1).
    * - R26
      - The routed ECO stage was a trial outside make finish, and the flow's
        own IR estimate subtracted an unexplained offset of up to 5 V.
@@ -287,7 +288,8 @@ A run name is a run of the testbench ``mpv_tb``.
        Liberty is loaded; the estimate now loads none.
      - make finish (run S5.4), flow/grid_ir.tcl. The ECO stage now runs
        three rounds that reroute from the kept guides and finish in about
-       33 minutes each, rebuilt by make from a clean checkout (run S7.6).
+       33 minutes each, rebuilt by make from a clean checkout (runs S7.6
+       and S8.1).
    * - R27
      - The locked size setting stated a planned 96,000 cells.
      - Minor
@@ -306,7 +308,7 @@ A run name is a run of the testbench ``mpv_tb``.
        every net over 288 ps on the extracted parasitics (scan flops
        included), or buffers it half way to its far loads.
      - Run record S6 (slew misses of S5.5 by cause), signoff electrical
-       check (0 misses at every corner, run S7.6).
+       check (0 misses at every corner, runs S7.6 and S8.1).
    * - R29
      - The tree's wire repair put a BUFx24 at the source end of a clock net
        with nine loads 26 um away. Routed, all nine inputs read 143 to 164 ps
@@ -314,13 +316,14 @@ A run name is a run of the testbench ``mpv_tb``.
      - Major
      - The ECO moves a buffer driver of two or more clock loads over the
        limit to the centre of its loads before it repairs timing.
-     - Signoff clocks check (runs S6.7 and S7.6). The moved repeater
+     - Signoff clocks check (runs S6.7, S7.6 and S8.1). The moved repeater
        then clocked its leaves through a 48 um input wire, which R24's ECO
-       move of fe20a14 bypasses.
+       move of fe20a14 bypasses (three leaves moved in S8.1's second
+       round).
    * - R30
      - The functional constraints waive hold on the reset ports, which scan
        shift times as synchronous inputs, and the flow repaired only
        func, so rst_noc_n missed hold in shift by 38.5 ps.
      - Minor
      - The ECO repairs hold a second time in shift mode before it routes.
-     - Signoff slack check in shift (runs S6.7 and S7.6).
+     - Signoff slack check in shift (runs S6.7, S7.6 and S8.1).

@@ -327,49 +327,49 @@ as their LEF pins.
 10. Sign-off state
 ==================
 
-The block is not signed off. Release 1.0 is the build that ``make
-signoff`` made from a clean checkout of commit 8a4fbbd (run S7.6). With
-the release's pending list, signoff on that build passes 25 checks and
-leaves ir and clocks open (run S7.10), and every own check passes. The
-state of every check is listed below with the run that gave its figure.
-The runs are described in the run records.
+The block is not signed off. Release 1.1 is the build that ``make
+signoff`` made from a clean checkout of commit af82af0 (run S8.1). It
+ended SIGNOFF OPEN: 26 checks pass and ir is open, and every own check
+passes. The state of every check is listed below with the run that gave
+its figure. The runs are described in the run records.
 
 =====================================  ==================  ==========================================  ===========  ===========
 Check                                  Limit               Figure                                      Run          State
 =====================================  ==================  ==========================================  ===========  ===========
-Setup, both clocks, both modes         WNS >= 0            +14.9 ps on clk_core at SS                  S7.6         Met
-Hold, every corner, both modes         WNS >= 0            +2.1 ps at FF, +11.6 ps at TT, +23.0 ps     S7.6         Met
+Setup, both clocks, both modes         WNS >= 0            +16.6 ps on clk_core at SS                  S8.1         Met
+Hold, every corner, both modes         WNS >= 0            +5.5 ps at FF, +12.5 ps at TT, +24.0 ps     S8.1         Met
                                                            at SS
-Port registers from the clock mean     46.9 ps             65.7 ps, 9 of 585 (result registers late)   S7.6         Open
-Clock slew, register and macro pins    60 ps at TT         Passes                                      S7.6         Met
-Slew, every corner                     320 ps              No miss                                     S7.6         Met
-Capacitance and fanout                 Liberty limits      No miss                                     S7.6         Met
-Workload power                         None                108.7 mW, 42.1 mW of it in the SRAMs        S7.6         Measured
-Static IR drop per rail                3% of 0.7 V         7.13% on VDD and 7.01% on VSS at 108.7 mW,  S7.6         Open
+Port registers from the clock mean     46.9 ps clk_core,   34.8 ps clk_core, 21.4 ps clk_noc at SS     S8.1         Met
+                                       41.7 ps clk_noc
+Clock slew, register and macro pins    60 ps at TT         23.7 ps                                     S8.1         Met
+Slew, every corner                     320 ps              No miss, worst 307.4 ps at SS               S8.1         Met
+Capacitance and fanout                 Liberty limits      No miss                                     S8.1         Met
+Workload power                         None                108.6 mW at TT                              S8.1         Measured
+Static IR drop per rail                3% of 0.7 V         7.13% on VDD and 7.01% on VSS at 108.6 mW,  S8.1         Open
                                                            worst at (185.8, 77.0) um
-Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S7.6         Met
+Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S8.1         Met
                                        of M6 and M7
-Global-route overflow                  0                   0 on the clocked design                     S7.6         Met
-Detailed route                         Clean               No router marker after each route           S7.6         Met
-DRC                                    Clean               Clean on 87 of the 435 windows              S7.6         Met on the
+Global-route overflow                  0                   0 on the clocked design                     S8.1         Met
+Detailed route                         Clean               No router marker after each route           S8.1         Met
+DRC                                    Clean               Clean on 87 of the 435 windows              S8.1         Met on the
                                                                                                                     sampled
                                                                                                                     windows
-LVS                                    Clean               Passes                                      S7.6         Met
+LVS                                    Clean               Passes                                      S8.1         Met
 Starting utilization                   46%                 45.95%                                      S6.4         Met
-Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S7.6         Met
+Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S8.1         Met
                                                            of branches, 29 of 30 and 19 of 20 mutants
-Gate-level simulation                  Pass                24 of 24, both netlists                     S7.6         Met
-Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S7.6         Met
-Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S7.6         Met
-Four-state reset                       No unknown control  RTL and final netlist pass                  S7.6         Met
+Gate-level simulation                  Pass                24 of 24, both netlists                     S8.1         Met
+Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S8.1         Met
+Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S8.1         Met
+Four-state reset                       No unknown control  RTL and final netlist pass                  S8.1         Met
                                        output
-Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S7.6         Met
-Throughput ratio                       1.05                1.0259                                      S7.6         Met
-Views agree                            Pass                941 signal ports and 2 supplies agree       S7.6         Met
+Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S8.1         Met
+Throughput ratio                       1.05                1.0259                                      S8.1         Met
+Views agree                            Pass                941 signal ports and 2 supplies agree       S8.1         Met
 =====================================  ==================  ==========================================  ===========  ===========
 
 The Liberty models leave out the constraints' timing derates. A top that
 applies no derate of its own therefore reads the setup and hold checks of
 in_tvalid 9 to 21 ps smaller and the clock-to-output arc of res_tvalid 22
-to 38 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S7.6).
+to 38 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S8.1).
 Without the derates on both sides, model and block agree within 0.8 ps.

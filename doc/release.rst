@@ -1,25 +1,26 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Release 1.0 of mpv
+.. release.rst  Release 1.1 of mpv
 .. ----------------------------------------------------------------------------
 
 =========================================
-Ribwort-MPV verifier slice: release 1.0
+Ribwort-MPV verifier slice: release 1.1
 =========================================
 
 1. Release
 ==========
 
-Release 1.0 of ``mpv`` is the full-size design, synthesized from the RTL
+Release 1.1 of ``mpv`` is the full-size design, synthesized from the RTL
 frozen at commit 1bbacb2 with the SRAM clock gates of commit defdb1a, and
-placed, clocked, routed and repaired by the flow of commit 8a4fbbd. The
-release build was made by ``make signoff`` from a clean checkout of that
-commit with no build folder (run S7.6). The release commit, 7f9369d, adds
-the records, these documents and the pending list that matches the build.
-Between the two, commit 0ee953a rewrote the views script with identical
-output apart from the SPEF date line (checked on the views of run S6.7), and
-commit fe20a14 added the late-leaf move to the routed ECO, which the release
-build does not contain. No clean build of the release commit itself was
-made. The block is not signed off, because clocks and IR stay open.
+placed, clocked, routed and repaired by the flow of commit af82af0. The
+release build was made by ``make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record`` from a clean checkout of that commit with no build
+folder (run S8.1). It differs from release 1.0 (run S7.6, commit 8a4fbbd)
+in the routed ECO of commit fe20a14, which hangs late free-running clock
+leaves on an earlier tap and so closes the port-register skew, and in the
+pending list, which holds only the drop. The commits after af82af0 change
+the assertions run, the documents, the records and the pending reasons,
+none of the flow's inputs; no clean build of them was made. The block is
+not signed off, because the static IR drop stays open.
 
 2. Hand-off
 ===========
@@ -50,47 +51,43 @@ mpv.pins, stack.tcl                       Pin order, and the script that writes 
 ``make check-views`` found 941 signal ports and the two supplies in
 agreement across the abstract, both netlists, the three models and the
 pin order, with every pin on the edge and layer that the pin order gives
-(run S7.6).
+(run S8.1).
 
 3. Verdict
 ==========
 
-The outcome of the release runs is listed below. All three read the build
-of run S7.6.
+The outcome of the release runs is listed below. Both read the build of
+run S8.1.
 
 ======  ============================================  ==============================================
 Run     Command                                       Outcome
 ======  ============================================  ==============================================
-S7.6    ``make signoff SIGNOFF_ARGS=--record`` from   SIGNOFF FAIL: 23 checks pass, ir and clocks
-        a clean checkout of 8a4fbbd                   open, and slack and electrical fail only on
-                                                      their pending rows, which the commit still
-                                                      held although every item passed; every own
-                                                      check passes
-S7.10   ``signoff run signoff/mpv.toml --record``     SIGNOFF OPEN: 25 checks pass, ir and clocks
-        with the release's pending list               open
-S7.9    ``signoff run signoff/mpv.toml --release``    SIGNOFF FAIL: 26 checks pass, and ir and
-        with the release's pending list               clocks fail under the release bars
+S8.1    ``make signoff SIGNOFF_ARGS=--record`` from   SIGNOFF OPEN: 26 checks pass and ir is open;
+        a clean checkout of af82af0                   every own check passes
+S8.2    ``signoff run signoff/mpv.toml --release``    SIGNOFF FAIL: 27 checks pass (the record
+                                                      check among them), and ir fails under the
+                                                      release bars
 ======  ============================================  ==============================================
 
 4. Open items
 =============
 
-Each open item is listed below with its figure from run S7.6 and what
+The open item is listed below with its figure from run S8.1 and what
 limits it.
 
 ===========  ==========================================  ==================================================
 Check        Figure                                      Cause
 ===========  ==========================================  ==================================================
-clocks       Port registers 65.7 ps from the clk_core    Nine result registers hang on leaves behind a
-             mean against 46.9 ps                        repeater 48 um from its branch buffer. The ECO of
-                                                         commit fe20a14 hangs such leaves on an earlier
-                                                         tap and brought them within 36.2 ps on a trial
-                                                         route (run S7.7), but it is not in this release.
-ir           7.13% on VDD, 7.01% on VSS at 108.7 mW      Feeds only at the north and south strap ends,
-             against 3%                                  with M7 at 23.15% of its tracks. Three attempts
-                                                         are recorded, and 3% needs about half the power,
+ir           7.13% on VDD, 7.01% on VSS at 108.6 mW      Feeds only at the north and south strap ends,
+             against 3%, worst in the ring at            with M7 at 23.15% of its tracks. Three attempts
+             (185.8, 77.0) um                            are recorded, and 3% needs about half the power,
                                                          half the M7 tracks or feeds inside the die.
 ===========  ==========================================  ==================================================
+
+The select mutant of load_right (mutant 100) has no test that catches it:
+it differs only on a pair job with its sibling on the left, which no
+bench run takes (the pair-shape checker, run S8.3), and signoff set it
+aside by rule in S8.1. This rests on the bench runs, not on a proof.
 
 5. What was not run
 ===================
@@ -101,4 +98,4 @@ project's working folder, so it was not applicable there. The abstract and
 the timing models were not tried in a top-level flow, and the timing
 models hold the functional mode only. Figures that rest on the SRAM views
 (their timing, power and the IR drop) are estimates, since those views are
-typical only. No clean build has been made with the ECO of commit fe20a14.
+typical only.
