@@ -75,5 +75,5 @@ Next
   weigh that against the IR estimate.
 * Buffer scan_en (9,090 pins, unbuffered at placement) before routing.
 
-The design does not meet the no-overflow bar of the placement milestone yet,
+The design does not yet meet the target of a global route without overflow,
 and the item stands in signoff/pending.

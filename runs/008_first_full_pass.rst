@@ -136,7 +136,7 @@ Whole sign-off (S2.10)
 in both modes at every corner on the final database, DEF, netlist and GDS of
 S2.9, then the own checks (build/signoff/mpv, 20 minutes for signoff at 8
 cores). Its verdict was FAIL, and every failure but the open items below was
-a pending row left from the placement milestone for a check that now passes:
+a pending row left from the placed-design stage for a check that now passes:
 gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna,
 power, corners and parasitics passed on their own, and those rows are gone.
 The record check wrote runs/signoff.csv. The open items, now in

@@ -164,8 +164,8 @@ global route detoured across the macro, and the digest's write data: the
 fakeram_256x128 write-data pins lie 39 to 76 um above the macro's foot,
 so the 256 exit_digest nets reach node queue 1's pins at y 97 to 133 um
 straight across node queue 1 high rather than up the channel from the
-band. The no-overflow bar of the placement milestone is therefore still
-not met; the figure went from 5,958 to 181.
+band. The target of a global route without overflow is therefore still
+not met, and the figure went from 5,958 to 181.
 
 The tree (S3.17) kept every register of clk_core within -56.5 to +25.9 ps
 of the mean at the slow corner (port registers -54.2 to +25.3, against

@@ -106,7 +106,7 @@ Wire length fell from 1,127 mm (S3.16) to 1,089 mm. Timing with
 global-route parasitics (ideal clocks): clk_core WNS -58.8 ps, TNS -478.6
 ps, 24 endpoints; clk_noc 0.0 ps; S3.16 read -296.3 ps (652 endpoints)
 and -207.2 ps there, since its late iterations detoured nets. The
-placed-timing bar of the placement milestone (placement parasitics) is
+placed-timing target (placement parasitics) is
 met at 0.0 ps on both clocks.
 
 The M6 supply share fell from 11.37% to 7.26% (pads count in it); M7 stays
