@@ -121,7 +121,7 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 # S4.9), where passes 0 to 2 had left 6,671 (run S4.7). A number stops it
 # after that many passes.
 export GROUTE_ITERATIONS      ?= 30
-export GROUTE_SETUP_MARGIN    ?= 60
+export GROUTE_SETUP_MARGIN    ?= 10
 export DROUTE_END_ITER        ?=
 
 # Routed ECO: setup and hold margins of its repair on extracted parasitics

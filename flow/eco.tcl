@@ -10,6 +10,7 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
 set_eco_routing_layers
+write_connectivity $build_dir/6_4_eco_snapshot.txt
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics

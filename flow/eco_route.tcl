@@ -36,17 +36,7 @@ connect_supplies
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Every wire is routed again from the guides, which the incremental routes
-# kept for every net the repair left alone. A route that kept the other
-# wires stopped twice on a scan-enable pin with no free access point
-# (DRT-1231, trials S6.1 to S6.3).
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-}
-detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -verbose 1
+route_changed_nets $build_dir/6_4_eco_snapshot.txt $report_dir/6_4_eco_drc.rpt
 
 set markers 0
 if {[file exists $report_dir/6_4_eco_drc.rpt]} {

@@ -431,3 +431,146 @@ proc rehang_late_leaves {} {
   }
   return $changed
 }
+
+# ----------------------------------------------------------------------------
+# Nets that the round changes
+# ----------------------------------------------------------------------------
+
+# Placement of every cell and pins of every signal net, written before the
+# round's first edit
+proc write_connectivity {path} {
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  foreach inst [$block getInsts] {
+    puts $channel [list inst [$inst getName] [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    puts $channel [list net [$net getName] [net_pins $net]]
+  }
+  close $channel
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Signal nets that are new, whose pins differ from the snapshot, or that
+# reach a cell that is new, moved or resized since
+proc changed_nets {path} {
+  set block [ord::get_db_block]
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "inst"} {
+      set cell_before([lindex $line 1]) [lrange $line 2 end]
+    } else {
+      set pins_before([lindex $line 1]) [lindex $line 2]
+    }
+  }
+  close $channel
+
+  set changed_cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {![info exists cell_before($name)] || $cell_before($name) ne $now} {
+      dict set changed_cells $name 1
+    }
+  }
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+      lappend nets $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  puts "route: [dict size $changed_cells] cells and [llength $nets] nets changed in the round"
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Signal nets with a pin on any cell whose box comes within the distance of
+# the named instance
+proc nets_near {inst_name distance} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL" || $inst eq ""} {
+    return {}
+  }
+  set box [$inst getBBox]
+  set reach [dbu $distance]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Only the changed nets are routed again, so that the round leaves every
+# other wire, clock nets included, as the previous route had it. A kept wire
+# can take the last access point of a pin on a rerouted net (DRT-1231 in
+# trials S6.1 to S6.3): the wires of the nets around that pin's cell then
+# go too, over a wider reach at each try.
+proc route_changed_nets {snapshot drc_report} {
+  set nets [changed_nets $snapshot]
+  puts "route: [destroy_wires $nets] wires removed for the changed nets"
+  set reaches {3 8 20}
+  for {set try 0} {1} {incr try} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> pin_inst] || $try >= [llength $reaches]} {
+      error "route: detailed route failed: $message"
+    }
+    set reach [lindex $reaches $try]
+    set near [nets_near $pin_inst $reach]
+    puts "route: no access point on $pin_inst, [destroy_wires $near] wires within $reach um removed"
+  }
+}

@@ -52,6 +52,13 @@ foreach {slew name} [clock_slews] {
   }
 }
 puts "clock: $upsized clock drivers taken one size up for slew"
+
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+source flow/scan_order.tcl
+reorder_scan_chains
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -33,7 +33,7 @@ $(STAMP_DIR)/5_1_cts.sha: $(STAMP_DIR)/3_4_dpl.sha flow/cts.tcl flow/clock_taps.
 $(BUILD_DIR)/5_1_cts.odb: $(STAMP_DIR)/5_1_cts.sha $(BUILD_DIR)/3_4_dpl.odb
 	$(call run_route_stage,flow/cts.tcl,5_1_cts)
 
-$(STAMP_DIR)/5_2_post_cts.sha: $(STAMP_DIR)/5_1_cts.sha flow/post_cts.tcl FORCE
+$(STAMP_DIR)/5_2_post_cts.sha: $(STAMP_DIR)/5_1_cts.sha flow/post_cts.tcl flow/scan_order.tcl FORCE
 	$(call update_stamp)
 
 $(BUILD_DIR)/5_2_post_cts.odb: $(STAMP_DIR)/5_2_post_cts.sha $(BUILD_DIR)/5_1_cts.odb
@@ -74,49 +74,32 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $
 	$(call run_route_stage,flow/eco.tcl,6_4_eco_func)
 	$(call run_route_stage,flow/eco_route.tcl,6_4_eco)
 
-# Later rounds run the same scripts on the previous round's route and
-# parasitics, each in a folder of its own, since the first round's clock
-# moves and reroute leave hold misses that only the new route shows (the
-# sibling FIFO's data inputs, 39 ps at FF in run S6.6, 1.3 ps after a second
-# round in run S6.7, met after a third in run S6.9). Their clock report is
-# left empty, so that they move no clock driver and their repair reads
-# extracted parasitics on every net. Each round leaves its database and SPEF
-# as 6_4_ecoN.odb and 6_4_ecoN.spef.
-ECO_ROUNDS = 2 3
+# Later rounds repair each route on its own extraction while its setup or
+# hold misses in either mode (flow/eco_rounds.sh). The first round's clock
+# moves and repair left hold misses that only the new route showed (the
+# sibling FIFO's data inputs, 39 ps at FF in run S6.6). The bound stops a
+# route that does not converge.
+ECO_MAX_ROUNDS ?= 5
+export ECO_MAX_ROUNDS
 
-$(BUILD_DIR)/6_4_eco1.odb: $(BUILD_DIR)/6_4_eco.odb
-	cp $(BUILD_DIR)/6_4_eco.odb $@
-	cp $(BUILD_DIR)/6_4_eco.spef $(BUILD_DIR)/6_4_eco1.spef
+$(STAMP_DIR)/6_4_eco_last.sha: $(STAMP_DIR)/6_4_eco.sha flow/eco_rounds.sh flow/timing_gate.sh flow/timing_gate.tcl FORCE
+	$(call update_stamp,$(ECO_MAX_ROUNDS))
 
-# eco_round: round number, previous round's number
-define eco_round
-$(STAMP_DIR)/6_4_eco$(1).sha: $(STAMP_DIR)/6_4_eco$(if $(filter 1,$(2)),,$(2)).sha FORCE
-	$$(call update_stamp)
+$(BUILD_DIR)/6_4_eco_last.odb: $(STAMP_DIR)/6_4_eco_last.sha $(BUILD_DIR)/6_4_eco.odb
+	bash flow/eco_rounds.sh
 
-$(BUILD_DIR)/6_4_eco$(1).odb: $(STAMP_DIR)/6_4_eco$(1).sha $(BUILD_DIR)/6_4_eco$(2).odb
-	@mkdir -p $(BUILD_DIR)/eco$(1)/reports $(LOG_DIR)
-	cp $(BUILD_DIR)/6_4_eco$(2).odb $(BUILD_DIR)/eco$(1)/6_2_droute.odb
-	cp $(BUILD_DIR)/6_4_eco$(2).spef $(BUILD_DIR)/eco$(1)/6_2_droute.spef
-	: > $(BUILD_DIR)/eco$(1)/reports/6_2_droute.clock.txt
-	BUILD_DIR=$(BUILD_DIR)/eco$(1) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_4_eco$(1)_func.log 2>&1 || { tail -30 $(LOG_DIR)/6_4_eco$(1)_func.log; exit 1; }
-	@grep -E '^slack:|^route:' $(LOG_DIR)/6_4_eco$(1)_func.log || true
-	BUILD_DIR=$(BUILD_DIR)/eco$(1) $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/6_4_eco$(1).log 2>&1 || { tail -30 $(LOG_DIR)/6_4_eco$(1).log; exit 1; }
-	@grep -E '^slack:|^route:' $(LOG_DIR)/6_4_eco$(1).log || true
-	cp $(BUILD_DIR)/eco$(1)/6_4_eco.spef $(BUILD_DIR)/6_4_eco$(1).spef
-	cp $(BUILD_DIR)/eco$(1)/6_4_eco.odb $$@
-endef
-
-$(eval $(call eco_round,2,1))
-$(eval $(call eco_round,3,2))
-ECO_LAST = 6_4_eco$(lastword $(ECO_ROUNDS))
+ECO_LAST = 6_4_eco_last
 export ECO_LAST
 
-$(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/$(ECO_LAST).sha flow/finish.tcl FORCE
+$(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/$(ECO_LAST).sha flow/finish.tcl flow/timing_gate.sh flow/timing_gate.tcl FORCE
 	$(call update_stamp,$(ECO_LAST))
 
+# The hand-off files are removed again when the final route misses setup or
+# hold in either mode, so that no GDS or view is written from it.
 $(BUILD_DIR)/6_5_fill.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
     $(STAMP_DIR)/6_5_final.sha $(BUILD_DIR)/$(ECO_LAST).odb
 	$(call run_route_stage,flow/finish.tcl,6_5_final)
+	bash flow/timing_gate.sh final || { rm -f $(addprefix $(BUILD_DIR)/final.,odb def v spef); exit 1; }
 
 $(STAMP_DIR)/gds.sha: $(STAMP_DIR)/6_5_final.sha flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS) FORCE
 	$(call update_stamp)

@@ -45,10 +45,11 @@ report_stage_slack 6_1_before
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Setup met on placement estimates came out 128 ps short once extracted
-# (run S4.13), and the global route's own parasitics still read about 70 ps
-# optimistic, so setup is repaired here with that margin before the
-# detailed router fixes the wires.
+# With the fitted layer RC the global route reads the worst setup path
+# within 1 to 4 ps of its extraction (-116.1 ps here against -118.3 ps
+# extracted in run S8.1), so the margin only covers that gap. Every path
+# under the margin is sized up, and the 60 ps used before run S9.2 sized
+# paths that the extracted route did not need.
 # Buffers that repair_design puts on nets across a macro can stand 30 um
 # from the nearest row, beyond the legalizer's default reach (DPL-0036).
 global_route -start_incremental
