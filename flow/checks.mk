@@ -2,7 +2,7 @@
 # checks.mk  Reset, latency and scan shift checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-reset check-reset-netlist check-latency check-scan check-assertions
+.PHONY: check-reset check-reset-netlist check-latency check-scan check-assertions check-formal
 
 CHECK_DIR     = build/checks
 KIT_VERILOG   = $(PLATFORM_DIR)/verilog/stdcell
@@ -73,3 +73,13 @@ check-scan: $(CELL_MODELS)
 # and stop on a merge that gives a pair job its sibling on the left
 check-assertions:
 	tests/assertions/run.sh $(CHECK_DIR)/assertions $(KIT_SEQ_MODEL)
+
+# ----------------------------------------------------------------------------
+# Pair job property at the select unit
+# ----------------------------------------------------------------------------
+
+# Unbounded proof on the whole top with smtbmc and z3. The control invariants
+# are proven; the index queues' order, which carries the property, is not
+# decided within the script's 30-minute limit, so the target fails (run S9.5).
+check-formal:
+	tests/formal/pair_job/run.sh $(CHECK_DIR)/formal
