@@ -47,7 +47,7 @@ read_spef $build_dir/6_4_eco_input.spef
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_hold $::env(ECO_HOLD_MARGIN) 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 report_stage_slack 6_4_repaired
 legalize_changed_cells place_before
 global_route -end_incremental

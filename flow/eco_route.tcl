@@ -26,7 +26,7 @@ report_stage_slack 6_4_shift_before
 
 record_placement place_before
 global_route -start_incremental
-repair_hold $::env(ECO_HOLD_MARGIN) 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
 report_stage_slack 6_4_shift_repaired
 legalize_changed_cells place_before
 global_route -end_incremental

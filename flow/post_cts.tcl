@@ -69,7 +69,7 @@ estimate_parasitics -placement
 # the pin channels. The margin covers the gap to extracted parasitics.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_hold 10 25
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 
 # ----------------------------------------------------------------------------
 # Legalize and report

@@ -63,7 +63,7 @@ report_stage_slack 6_1_setup
 # Hold is repaired outside the incremental route, which reroutes after
 # every buffer (it had placed none after 25 minutes), and the design is then
 # routed again whole.
-repair_hold 10 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement -max_displacement {100 100}
 check_placement
 global_route \

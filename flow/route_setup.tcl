@@ -25,21 +25,6 @@ proc load_route_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------------
-
-# Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which
-# the platform bars with the other xp67 cells. One delay cell stands for two
-# to four BUFx2: on the tree of run S9.1 the post-tree repair placed 1,638
-# cells (166 um2) in place of 3,773 buffers (275 um2).
-proc repair_hold {margin buffer_percent} {
-  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
-  set_dont_use $delay_cells
-}
-
-# ----------------------------------------------------------------------------
 # Slack by clock
 # ----------------------------------------------------------------------------
 
