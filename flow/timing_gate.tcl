@@ -26,22 +26,23 @@ set misses 0
 set lines {}
 foreach corner {slow typical fast} {
   foreach {check delay} {setup max hold min} {
+    # A later path query frees the path objects of an earlier one, so the
+    # worst path's ends are named at once
     set worst ""
     foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
-        set worst_path $path
+        set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
       }
     }
     if {$worst eq ""} {
       error "timing gate: no $check path at $corner in $mode"
     }
-    set failing [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max 0.0]
-    set line [format "%-12s %-5s %-6s %-8s %8.1f ps %6d ends  %s to %s" $stage $mode $check $corner \
-      $worst [llength $failing] [get_full_name [get_property $worst_path startpoint]] \
-      [get_full_name [get_property $worst_path endpoint]]]
+    set failing [llength [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max 0.0]]
+    set line [format "%-12s %-5s %-6s %-8s %8.1f ps %6d ends  %s" $stage $mode $check $corner \
+      $worst $failing $ends]
     lappend lines $line
     puts "gate: $line"
     if {$worst < 0.0} {
