@@ -124,3 +124,9 @@ sdc  = ["constraints/mpv_shift.sdc"]
 # takes from signoff. The feed points stand in the included feeds file.
 [power]
 workload = "test=workload"
+
+# Workload power, 36 mW of it the SRAMs' fixed 4 mW each. The drop scales
+# with it, and the grid is near its strap cap.
+[[goal]]
+figure = "power_mw"
+max    = 95
