@@ -730,6 +730,16 @@ to cells that have a scan twin, and the floorplan stage swaps them for SDFHx1
 placement by the project's own odb script (``flow/scan_stitch.tcl``), because
 scan_replace fails on ASAP7.
 
+Once the tree is built, each chain is ordered again by clock leaf
+(``flow/scan_order.tcl``). It keeps its flops and ports, and takes its flops
+leaf by leaf, the leaves in the order of their median flop along the stitched
+walk and the flops of a leaf by nearest neighbour. A hop inside a leaf sees
+no skew between leaves, so only the hop from one leaf to the next can need
+hold repair. On the tree of run S9.1 the hops between leaves fell from 4,921
+to 1,191, the scan inputs under 15 ps of hold at FF from 118 to 41, the hop
+wire from 23.3 to 19.8 mm, and the post-tree hold repair from 4,664 to 3,773
+buffers.
+
 13. Sign-off
 ============
 
@@ -766,6 +776,16 @@ driver of every net over 288 ps on the extracted parasitics, or buffers it
 half way to its far loads where the driver is already strong. A constant
 output gets a tie cell of its own at its pin, since one tie cell for all of
 them placed their port buffers 300 um from their pins (run S6.7).
+
+The routed ECO repairs slew, setup and hold on the extracted route, in
+func and then in shift, and routes again only the nets that it changed, so
+that every other wire, clock nets included, stays as the detailed router
+left it. Each round's route is extracted and timed in both modes at every
+corner. While setup or hold is missed, another round repairs that route on
+its own extraction, up to five rounds in all, and the flow stops if the last
+one still misses. The finish stage times the filled database again and
+removes its hand-off files on a miss, so that no GDS or view is written from
+a route that misses timing.
 
 ``make signoff`` runs the whole signoff configuration in both modes, func and
 shift, at every corner, and then each of these scripts on the final database,

@@ -48,8 +48,8 @@ report_stage_slack 6_1_before
 # With the fitted layer RC the global route reads the worst setup path
 # within 1 to 4 ps of its extraction (-116.1 ps here against -118.3 ps
 # extracted in run S8.1), so the margin only covers that gap. Every path
-# under the margin is sized up, and the 60 ps used before run S9.2 sized
-# paths that the extracted route did not need.
+# under the margin is repaired: the 60 ps used before run S9.7 took in 171
+# endpoints and resized 162 cells (run S9.1).
 # Buffers that repair_design puts on nets across a macro can stand 30 um
 # from the nearest row, beyond the legalizer's default reach (DPL-0036).
 global_route -start_incremental
