@@ -12,8 +12,9 @@ Ribwort-MPV verifier slice: design review
 The faults found in the plan are listed below, each with its failing case, its
 severity, the fix now in the specification and the testbench run or script
 that covers it. Rows R16 to R20 were found on a second reading of the plan,
-rows R21 to R27 in the first routed signoff, and rows R28 to R30 in the
-routed ECO runs.
+rows R21 to R27 in the first routed signoff, rows R28 to R30 in the
+routed ECO runs, and rows R31 to R36 in a second clean build of release
+1.1.
 Section numbers refer to the design specification unless the interface
 specification is named.
 A run name is a run of the testbench ``mpv_tb``.
@@ -286,10 +287,10 @@ A run name is a run of the testbench ``mpv_tb``.
        and feeds the fill and views, so make rebuilds it. The offset was the
        timer's own default-activity power, which the drop solver adds when
        Liberty is loaded; the estimate now loads none.
-     - make finish (run S5.4), flow/grid_ir.tcl. The ECO stage now runs
-       three rounds that reroute from the kept guides and finish in about
-       33 minutes each, rebuilt by make from a clean checkout (runs S7.6
-       and S8.1).
+     - make finish (run S5.4), flow/grid_ir.tcl. The ECO stage ran three
+       rounds that reroute every net from the kept guides (runs S7.6 and
+       S8.1); since commit 2f41f29 each round reroutes only the nets that
+       it changes (R36).
    * - R27
      - The locked size setting stated a planned 96,000 cells.
      - Minor
@@ -327,3 +328,62 @@ A run name is a run of the testbench ``mpv_tb``.
      - Minor
      - The ECO repairs hold a second time in shift mode before it routes.
      - Signoff slack check in shift (runs S6.7, S7.6 and S8.1).
+   * - R31
+     - The drop rose from 6.28% and 6.19% at 108.0 mW (S5.5) to 7.13% and
+       7.01% at 108.6 mW (S6.6 on). Half a percent more power cannot
+       explain 14% more drop, and the worst point moved from a clk_noc
+       branch buffer to a repair buffer at (185.8, 77.0) um, where the ring
+       meets node queue 1 and the strap pitch changes.
+     - Major
+     - Open. The S5.5 state of commit f3f0972 was rebuilt through its
+       global route only (run S9.8), so the two drop maps have not been
+       compared and no cause is known yet.
+     - None yet. The pending ir row carries the figure.
+   * - R32
+     - The M7 pitch set by column current read 5.62% against 6.71% on the
+       same database (S5.7), but its detailed route stalled on M6 shorts.
+     - Major
+     - Open. The fourth grid attempt has not been started.
+     - None yet.
+   * - R33
+     - Nothing says where the 108.6 mW goes beyond the SRAMs' fixed 36 mW,
+       and no figure bounds it.
+     - Major
+     - A goal of 95 mW on signoff's power figure, pending. Delay cells for
+       hold (1,638 cells for 3,773 buffers after the tree) were tried and
+       reverted, because a delay cell on a routed repair net cost 389 ps
+       and setup fell to -338.7 ps (run S9.2). Ordering scan chains by
+       clock leaf cut the post-tree hold buffers from 4,664 to 3,773 (run
+       S9.7). The split by cause is still to be made.
+     - signoff goals check (power_mw), pending with the figure of S8.1.
+   * - R34
+     - Run records spoke of a placement milestone, and the view script
+       labelled its procedures as helpers.
+     - Minor
+     - Reworded in the project's own terms (commit dd78d13).
+     - Reading of runs 005, 008, 009 and 010 and of flow/views.tcl.
+   * - R35
+     - The claim that the select mutant of load_right is equivalent rests
+       on bench runs.
+     - Minor
+     - A property at the select unit's input on smtbmc and z3 (make
+       check-formal). Its 40 control invariants are proven unbounded; the
+       index queues' order, which carries the property, holds to depth 16
+       but its induction is undecided after 30 minutes, so the mutant stays
+       listed as not caught. A merge edited to give a job its sibling on
+       the left fails the bounded check at step 12.
+     - make check-formal (run S9.5), which fails until the proof closes.
+   * - R36
+     - Two clean builds of the same flow gave different detailed routes on
+       different hosts, and each ECO round routed every net again, so hold
+       moved on paths that no round had touched and the finish stage wrote
+       a GDS from a route that missed hold by 10.1 ps (run S9.0).
+     - Serious
+     - ECO rounds reroute only the nets that they change, repeat on their
+       own extraction until setup and hold are met in both modes at every
+       corner, at most five times, and the finish stage removes its files
+       on a miss. Scan chains are ordered by clock leaf after the tree.
+       The late-leaf clock move still acts in every round and keeps the
+       rounds from settling on S9.1's route (run S9.6).
+     - The timing gate of every round and of the finish stage (runs S9.6
+       and S9.7); the same-host repeat of a detailed route (run S9.3).

@@ -333,6 +333,14 @@ ended SIGNOFF OPEN: 26 checks pass and ir is open, and every own check
 passes. The state of every check is listed below with the run that gave
 its figure. The runs are described in the run records.
 
+The figures after detailed routing are those of that build and host. A
+detailed route repeats exactly on one host at a fixed thread count, but
+not between hosts, and a second clean build of the same flow on another
+host missed hold by 9.5 ps at FF (run S9.0). A chip team that rebuilds
+the block must therefore take the views of S8.1, or rebuild with the flow
+of commit d257050 or later, which fails rather than write views from a
+route that misses its own extracted timing.
+
 =====================================  ==================  ==========================================  ===========  ===========
 Check                                  Limit               Figure                                      Run          State
 =====================================  ==================  ==========================================  ===========  ===========

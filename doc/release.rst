@@ -89,7 +89,25 @@ it differs only on a pair job with its sibling on the left, which no
 bench run takes (the pair-shape checker, run S8.3), and signoff set it
 aside by rule in S8.1. This rests on the bench runs, not on a proof.
 
-5. What was not run
+5. Correction: the build does not repeat its hold figure
+=========================================================
+
+Release 1.1's verdict is that of one route, not of its commit. A second
+clean-checkout build of the same flow on another host (run S9.0) repeated
+S8.1 through the global route, but its detailed route came out different,
+and its three ECO rounds, which routed every net again, left func and
+shift hold at -9.5 ps at FF on 11 endpoints (the compare register into the
+ingress batch id), so it ended SIGNOFF FAIL on slack with ir open. Its
+finish stage wrote the GDS and views from that route. A detailed route
+repeats exactly on one host at a fixed thread count and differs between
+hosts (runs S9.1 and S9.3). The hold figure of S8.1 (+5.5 ps at FF)
+therefore holds for the build of S8.1 only, and another build of af82af0
+can miss hold. The flow after commit 2f41f29 reroutes only the nets that an
+ECO round changes, repeats the rounds until its own extraction meets setup
+and hold, and fails instead of writing a GDS otherwise (run record
+015_repeatable_eco).
+
+6. What was not run
 ===================
 
 The DRC deck ran on its 87 sampled windows of 435. The lock check found

@@ -31,11 +31,38 @@ are met at every corner in both modes, and bench, gatesim, coverage,
 mutants, equivalence, structure, crossings, routing, LVS, DRC (on the
 deck's 87 sampled windows), grid, power, macros, goals and the constraint
 checks pass. Every own check passes. `signoff run --release` on the same
-build fails only on the drop (run S8.2). The commits after af82af0 change
-the assertions run, documents, records and pending reasons, none of the
-flow's inputs; no clean build of them was made. The release record is
+build fails only on the drop (run S8.2). The release record is
 doc/release.rst, and the integration notes for the chip team are
 doc/integration.rst.
+
+**Correction to release 1.1.** Its hold figure holds for the build of
+S8.1 only. A second clean-checkout build of af82af0's flow on another host
+(run S9.0) came out with a different detailed route, and its three ECO
+rounds, which routed every net again, left hold at -9.5 ps at FF on 11
+endpoints in both modes: SIGNOFF FAIL on slack, with ir open. The finish
+stage still wrote its GDS and views.
+
+**Work since release 1.1 (not a release).** The flow of commit d257050 and
+later reroutes only the nets that an ECO round changes, repeats the rounds
+until its own extraction meets setup and hold in both modes at every
+corner (at most five), and fails instead of writing a GDS or view when the
+last round or the filled database still misses. It also orders each scan
+chain by clock leaf after the tree and repairs setup at global route with
+a 10 ps margin. On the detailed route of run S9.1 the new ECO met setup in
+its first round (+13.0 ps) but did not settle hold within five rounds
+(run S9.6), because the late-leaf clock move acts in every round and each
+route of the moved leaves shifts the SRAM write-data hold by 30 to 60 ps.
+`make finish` therefore stops in the ECO rounds today, as it must when
+timing is missed; no clean build of this flow has been made, and release
+1.2 is not made. Records are in runs/015_repeatable_eco.rst.
+
+**Repeatability.** On one host, at a fixed `NUM_THREADS`, every stage
+repeats exactly: two detailed routes of the same global route gave a
+bit-identical database (run S9.3). Between hosts, synthesis, placement,
+the tree and the global route gave the same slack lines in S8.1, S9.0 and
+S9.1, but the detailed routes of that global route differed (-118.3,
+-117.0 and -119.7 ps of extracted setup). Figures after detailed routing
+are therefore those of the host that made them.
 
 **RTL.** The RTL was frozen at commit 1bbacb2. One change followed, justified
 by the power report of run S4.13: each SRAM clock is gated by its chip
@@ -56,7 +83,7 @@ run --release` on the same build.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +16.6 ps (clk_core, ring stage 3 to stage 0) | S8.1, af82af0 | met |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | +5.5 ps at FF, +12.5 ps at TT, +24.0 ps at SS | S8.1 | met |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | +5.5 ps at FF, +12.5 ps at TT, +24.0 ps at SS; -9.5 ps at FF in another build of the same flow | S8.1; S9.0 | met in S8.1 only |
 | Port registers near the mean clock arrival | 5% of the period (46.9 ps clk_core, 41.7 ps clk_noc) | 34.8 ps clk_core, 21.4 ps clk_noc at SS; 0 of 585 and 0 of 576 over | S8.1 | met |
 | Clock slew at register and macro clock pins, TT | 60 ps | 23.7 ps | S8.1 | met |
 | Slew, capacitance, fanout at every corner | no miss | no miss; worst slew 307.4 ps at SS against 320 ps | S8.1 | met |
@@ -64,6 +91,7 @@ run --release` on the same build.
 | Routing | clean | no router marker after each route | S8.1 | met |
 | DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S8.1 | met on the sampled windows |
 | LVS | clean | passes | S8.1 | met |
+| Workload power | at most 95 mW (own goal) | 108.6 mW at TT | S8.1 | open |
 | Static IR drop per rail | at most 3% | 7.13% VDD, 7.01% VSS at 108.6 mW; three attempts recorded (runs/011), the best routed figure 6.19% VSS in S5.5 | S8.1; S5.5 | open |
 | Starting utilization | 46% | 45.95% | S6.4, ccb1d82 | met |
 | Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S8.1 | met |
@@ -73,7 +101,7 @@ run --release` on the same build.
 | Node latency, no contention | at most 30 cycles | 28 cycles | S8.1 | met |
 | Throughput, node interval against the plan | at most 1.05 | 1.0259 | S8.1 | met |
 | Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.22% branches, 29/30 and 19/20 mutants (survivors 13 and 110; mutant 100 set aside by signoff's rule) | S8.1 | pass |
-| Surviving mutants caught by a test | every survivor | 13 (ingress index_write) and 110 (merge push_valid) stop the bench on an assertion; mutant 100 (select load_right) differs only on a pair job with its sibling on the left, which no bench run takes (5,931 pair jobs checked) and no test can reach at the ports | S8.3, 3f516e0 (`make check-assertions`) | met for 13 and 110; 100 not caught |
+| Surviving mutants caught by a test | every survivor | 13 (ingress index_write) and 110 (merge push_valid) stop the bench on an assertion; mutant 100 (select load_right) differs only on a pair job with its sibling on the left, which no bench run takes (5,931 pair jobs checked); a property proof on smtbmc and z3 holds to depth 16 but its induction is undecided after 30 minutes | S8.3, 3f516e0 (`make check-assertions`); S9.5 (`make check-formal`) | met for 13 and 110; 100 not caught, not proven equivalent |
 | Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S8.1 (`make check-views`) | met |
 | Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,327 (47,815 without buffers and ties) | S8.1 | met |
 
@@ -107,8 +135,9 @@ floorplan and scan target check on the placed database, the own checks on
 bad inputs (`make check-own-faults`) and `signoff run --early` on the placed
 database, and prints `N passed, N failed`.
 
-`make finish` runs the flow to the final database, netlist and GDS (all
-three routed ECO rounds included). `make views` builds the hand-off views in
+`make finish` runs the flow to the final database, netlist and GDS, with
+the routed ECO rounds until the extracted timing is met, and fails if the
+fifth round or the filled database still misses. `make views` builds the hand-off views in
 build/mpv/views from it (GDS, LEF abstract, netlists for LVS and timing,
 SPEF and a Liberty model at SS, TT and FF, the SDC of each mode, the pin
 order and the stack set-up script), and `make check-views` checks that
@@ -120,7 +149,8 @@ tclsh flow/stack.tcl build/stack` does the same.
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 groute`, `make cts`, `make route`, `make eco`, `make picture`, `make
 own-checks`, `make check-reset`, `make check-latency`, `make check-scan`,
-`make check-assertions`.
+`make check-assertions`, `make check-formal` (the pair-job property at the
+select unit, which fails today because its proof is undecided).
 
 ## Layout of the repository
 
