@@ -90,6 +90,15 @@ S7.11  fe20a14  eco        +18.7 (func SS)         0              +5.1    n/a   
 S8.1   af82af0  signoff    +16.6 (func SS)         0              +5.5    0         0       7.13%      9,611       49,327  014_clean_signoff.rst
 S8.2   af82af0  release    +16.6 (func SS)         0              +5.5    n/a       0       7.13%      9,611       49,327  014_clean_signoff.rst
 S8.3   3f516e0  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     014_clean_signoff.rst
+S9.0   26da648  signoff    +16.9 (func SS)         n/a            -9.5    0         n/a     7.13%      n/a         n/a     015_repeatable_eco.rst
+S9.1   26da648  droute     -119.7 / +16.5          -766           -58.1   0         0       n/a        n/a         49,327  015_repeatable_eco.rst
+S9.2   a2a6574  droute     -338.7 / -72.9          -21,928        -47.4   0         0       n/a        n/a         n/a     015_repeatable_eco.rst
+S9.3   26da648  droute     same database as S9.1   n/a            n/a     n/a       0       n/a        n/a         n/a     015_repeatable_eco.rst
+S9.4   26da648  droute     same database as S9.1   n/a            n/a     n/a       n/a     n/a        n/a         n/a     015_repeatable_eco.rst
+S9.5   bbfc0fc  formal     n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     015_repeatable_eco.rst
+S9.6   d257050  eco        +13.0 (func SS)         0              -40.5   n/a       0       n/a        n/a         n/a     015_repeatable_eco.rst
+S9.7   d257050  droute     -79.9 / -44.6           -357           -16.7   0         0       n/a        n/a         n/a     015_repeatable_eco.rst
+S9.8   f3f0972  groute     stopped                 n/a            n/a     n/a       n/a     n/a        n/a         n/a     015_repeatable_eco.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -197,3 +206,15 @@ commit af82af0, the first clean build with the late-leaf ECO of commit
 fe20a14: SIGNOFF OPEN, ir alone open. S8.2 is ``signoff run --release``
 on its build. S8.3 is the assertions run with the pair-shape checker
 (``make check-assertions``).
+
+S9.0 is a clean-checkout ``make signoff`` of commit 26da648 on another
+host, reported with the job that followed release 1.1; its hold is
+signoff's worst at FF. S9.1 is the same on this host, stopped in its first
+ECO round; its figures are the extracted detailed route. S9.2 builds
+commit a2a6574 (delay cells for hold) from S9.1's placement. S9.3 and S9.4
+route S9.1's global route again, S9.4 with FMA and AVX2 hidden from the C
+library. S9.5 is the pair-job proof (``make check-formal``). S9.6 runs the
+ECO rounds of commit d257050 on S9.1's detailed route, outside make; its
+hold is the gate's worst after round 4. S9.7 builds commit d257050 from
+S9.1's placement; its figures are the extracted detailed route, and its
+first ECO route stopped with DRT-1231. S9.8 rebuilds commit f3f0972 through its global route.

@@ -52,8 +52,11 @@ a 10 ps margin. On the detailed route of run S9.1 the new ECO met setup in
 its first round (+13.0 ps) but did not settle hold within five rounds
 (run S9.6), because the late-leaf clock move acts in every round and each
 route of the moved leaves shifts the SRAM write-data hold by 30 to 60 ps.
+From the placement of S9.1 the same flow's first ECO route stopped on two
+scan-enable pins without an access point (DRT-1231, run S9.7), because the
+retry that should free the wires around them cannot read their names.
 `make finish` therefore stops in the ECO rounds today, as it must when
-timing is missed; no clean build of this flow has been made, and release
+timing is missed or the route fails; no clean build of this flow has been made, and release
 1.2 is not made. Records are in runs/015_repeatable_eco.rst.
 
 **Repeatability.** On one host, at a fixed `NUM_THREADS`, every stage
@@ -61,8 +64,10 @@ repeats exactly: two detailed routes of the same global route gave a
 bit-identical database (run S9.3). Between hosts, synthesis, placement,
 the tree and the global route gave the same slack lines in S8.1, S9.0 and
 S9.1, but the detailed routes of that global route differed (-118.3,
--117.0 and -119.7 ps of extracted setup). Figures after detailed routing
-are therefore those of the host that made them.
+-117.0 and -119.7 ps of extracted setup). Hiding FMA and AVX2 from the C
+library changed nothing on this host (run S9.4), so the cause is not the
+math routines' processor dispatch, and it was not found. Figures after
+detailed routing are therefore those of the host that made them.
 
 **RTL.** The RTL was frozen at commit 1bbacb2. One change followed, justified
 by the power report of run S4.13: each SRAM clock is gated by its chip
