@@ -35,8 +35,18 @@ report_stage_slack 6_4_before
 # Slew misses and late port registers on the extracted route. The estimate
 # and the SPEF are read again without the changed nets, since the resizer
 # stops on nets created in between (EST-0104).
+# The late leaves move in the first round only. Moved again in every round
+# on the estimate of their new nets, whose routed arrival came 30 to 60 ps
+# off it, three leaves swung between two taps and the SRAM write-data hold
+# behind them never settled (five rounds of run S9.6).
 set slew_nets  [resize_slew_drivers]
-set clock_nets [rehang_late_leaves]
+set clock_nets {}
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set clock_nets [rehang_late_leaves]
+} else {
+  puts "clock: round $round moves no clock leaf"
+}
 estimate_parasitics -placement
 spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef [concat $stale_nets $slew_nets $clock_nets]
 read_spef $build_dir/6_4_eco_input.spef

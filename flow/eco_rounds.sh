@@ -6,8 +6,8 @@
 # Round 1 is the 6_4_eco stage. Each later round repairs the previous
 # round's route on its own extraction, in a folder of its own, while that
 # route misses setup or hold in either mode, up to ECO_MAX_ROUNDS in all.
-# The later rounds' clock report is left empty, so that they move no clock
-# driver. The flow stops when the last round still misses.
+# The later rounds' clock report is left empty and ECO_ROUND tells eco.tcl
+# the round, so that they move no clock driver and no leaf. The flow stops when the last round still misses.
 set -o pipefail
 build=$BUILD_DIR
 logs=$build/logs
@@ -40,7 +40,7 @@ while :; do
 
   for step in "eco 6_4_eco${round}_func" "eco_route 6_4_eco$round"; do
     set -- $step
-    BUILD_DIR=$folder $openroad_run flow/$1.tcl > "$logs/$2.log" 2>&1 || { tail -30 "$logs/$2.log"; exit 1; }
+    ECO_ROUND=$round BUILD_DIR=$folder $openroad_run flow/$1.tcl > "$logs/$2.log" 2>&1 || { tail -30 "$logs/$2.log"; exit 1; }
     grep -E '^slack:|^route:' "$logs/$2.log"
   done
   cp "$folder/6_4_eco.odb"  "$build/6_4_eco$round.odb"

@@ -555,22 +555,42 @@ proc nets_near {inst_name distance} {
 
 # Only the changed nets are routed again, so that the round leaves every
 # other wire, clock nets included, as the previous route had it. A kept wire
-# can take the last access point of a pin on a rerouted net (DRT-1231 in
-# trials S6.1 to S6.3): the wires of the nets around that pin's cell then
-# go too, over a wider reach at each try.
+# can take the last access point of a pin (DRT-1231 in trials S6.1 to S6.3,
+# and on two scan-enable pins of untouched flops in run S9.7). The error
+# itself reads only "DRT-1231": the pins stand in the router's messages,
+# which are captured for that. The wires of each such pin's net and of the
+# nets around its cell then go too, over a wider reach at each try.
 proc route_changed_nets {snapshot drc_report} {
+  set block [ord::get_db_block]
   set nets [changed_nets $snapshot]
   puts "route: [destroy_wires $nets] wires removed for the changed nets"
   set reaches {3 8 20}
   for {set try 0} {1} {incr try} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> pin_inst] || $try >= [llength $reaches]} {
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $try >= [llength $reaches]} {
       error "route: detailed route failed: $message"
     }
     set reach [lindex $reaches $try]
-    set near [nets_near $pin_inst $reach]
-    puts "route: no access point on $pin_inst, [destroy_wires $near] wires within $reach um removed"
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set stale [nets_near $inst_name $reach]
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+        lappend stale [$iterm getNet]
+      }
+      if {![llength $stale]} {
+        error "route: detailed route failed on $pin, which names no cell of the block"
+      }
+      puts "route: no access point on $pin, [destroy_wires [lsort -unique $stale]] wires of its net and within $reach um removed"
+    }
   }
 }
