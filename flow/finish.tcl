@@ -42,6 +42,9 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# The layers carry the fitted estimate of flow/layer_rc.tcl from the
+# constraints' set-up; the final database gets the kit's resistance back.
+set_kit_resistance
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
 write_verilog -remove_cells $physical_only $build_dir/final.v

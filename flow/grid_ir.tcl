@@ -75,19 +75,9 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # Resistance
 # ----------------------------------------------------------------------------
 
-# The technology LEF gives no resistance. The stack's RC set-up gives kohm
-# per micron of minimum-width wire and kohm per cut, which become ohms per
-# square and per cut here.
-set stream [open $::env(RC_TCL) r]
-while {[gets $stream line] >= 0} {
-  if {[regexp {set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    $layer setResistance [expr {1e3 * $kohms * [um [$layer getWidth]]}]
-  } elseif {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
-    [[ord::get_db_tech] findLayer $name] setResistance [expr {1e3 * $kohms}]
-  }
-}
-close $stream
+# The technology LEF gives no resistance: the kit's is set from the stack's
+# RC set-up.
+set_kit_resistance
 
 # ----------------------------------------------------------------------------
 # Analysis

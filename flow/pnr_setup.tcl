@@ -175,6 +175,40 @@ proc check_macros {stage} {
   }
 }
 
+# The kit's wire and cut resistance in the database, as ohms per square of
+# minimum-width wire and ohms per cut, from the stack's copy of the kit's RC
+# set-up (kohm per micron and per cut). set_layer_rc writes the fitted
+# estimate of flow/layer_rc.tcl into the database's layers, and the
+# technology LEF gives no resistance, so a database written after it carries
+# the fit's values, which lump vias and detours of signal routes into each
+# micron (up to 1.51 times the kit's sheet resistance, on M6). The static
+# drop of the grid is read from the database's values, and with the fit's
+# it read 7.13% where the kit's give 6.28% (run S10.3).
+proc set_kit_resistance {} {
+  set tech [ord::get_db_tech]
+  set stream [open $::env(RC_TCL) r]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
+      set layer [$tech findLayer $name]
+      $layer setResistance [expr {1e3 * $kohms * [um [$layer getWidth]]}]
+      incr count
+    } elseif {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
+      [$tech findLayer $name] setResistance [expr {1e3 * $kohms}]
+      incr count
+    }
+  }
+  close $stream
+  if {$count == 0} {
+    error "$::env(RC_TCL) gives no layer or cut resistance"
+  }
+  set sheets {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    lappend sheets $name [format %.3f [[$tech findLayer $name] getResistance]]
+  }
+  puts "grid: kit resistance in the database, ohms a square: $sheets"
+}
+
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
