@@ -570,7 +570,7 @@ proc route_changed_nets {snapshot drc_report} {
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
-      return
+      break
     }
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
     if {![llength $pins] || $try >= [llength $reaches]} {
@@ -593,4 +593,35 @@ proc route_changed_nets {snapshot drc_report} {
       puts "route: no access point on $pin, [destroy_wires [lsort -unique $stale]] wires of its net and within $reach um removed"
     }
   }
+
+  # Markers left by the incremental route (an M3 spacing to a macro pin in
+  # run S10.1, kept through three rounds) are routed once more: the signal
+  # nets that the report names lose their wires and are routed again.
+  set stale [marker_nets $drc_report]
+  if {[llength $stale]} {
+    puts "route: markers left on [llength $stale] nets, [destroy_wires $stale] wires removed and routed again"
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+}
+
+# Signal nets named as a source of a marker in the router's report
+proc marker_nets {drc_report} {
+  if {![file exists $drc_report]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set channel [open $drc_report r]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq ""} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
 }

@@ -183,7 +183,7 @@ proc check_macros {stage} {
 # the fit's values, which lump vias and detours of signal routes into each
 # micron (up to 1.51 times the kit's sheet resistance, on M6). The static
 # drop of the grid is read from the database's values, and with the fit's
-# it read 7.13% where the kit's give 6.28% (run S10.3).
+# it read 7.13% where the kit's give 6.28% on the same database (run S10.3).
 proc set_kit_resistance {} {
   set tech [ord::get_db_tech]
   set stream [open $::env(RC_TCL) r]
