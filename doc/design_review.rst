@@ -335,10 +335,17 @@ A run name is a run of the testbench ``mpv_tb``.
        branch buffer to a repair buffer at (185.8, 77.0) um, where the ring
        meets node queue 1 and the strap pitch changes.
      - Major
-     - Open. The S5.5 state of commit f3f0972 was rebuilt through its
-       global route only (run S9.8), so the two drop maps have not been
-       compared and no cause is known yet.
-     - None yet. The pending ir row carries the figure.
+     - Closed at the cause. The drop check takes each layer's resistance
+       from the database, since the stack's technology LEF gives none,
+       and set_layer_rc had written the flow's fitted estimate into it:
+       1.19 to 1.51 times the kit's sheet resistance on M3 to M7. The
+       grid, its vias and the power per 20 um square were the same in
+       the S5.5 state and the release state. The finish stage now writes
+       the kit's resistance into the final database (commit 7965d10).
+       The same database then read 6.28% and 6.21% in place of 7.13% and
+       7.01% (run S10.3).
+     - signoff ir on one database with either resistance, and on the
+       rebuilt S5.5 state, which repeated 6.28% and 6.19% (run S10.3).
    * - R32
      - The M7 pitch set by column current read 5.62% against 6.71% on the
        same database (S5.7), but its detailed route stalled on M6 shorts.
@@ -354,7 +361,12 @@ A run name is a run of the testbench ``mpv_tb``.
        reverted, because a delay cell on a routed repair net cost 389 ps
        and setup fell to -338.7 ps (run S9.2). Ordering scan chains by
        clock leaf cut the post-tree hold buffers from 4,664 to 3,773 (run
-       S9.7). The split by cause is still to be made.
+       S9.7). The split by cause (run S10.2, scripts/power_split.py):
+       SRAMs 42.1 mW, registers 20.1 (14.8 of it internal), synthesized
+       logic 27.1, clock tree 9.2, wire and slew buffers 7.4 (4,286
+       cells), hold buffers 2.3, port buffers 0.5; signal wire takes
+       20.7 of the 32.1 mW of switching power, and leakage outside the
+       SRAMs is 0.08 mW. No fix was built or measured yet.
      - signoff goals check (power_mw), pending with the figure of S8.1.
    * - R34
      - Run records spoke of a placement milestone, and the view script
@@ -383,7 +395,11 @@ A run name is a run of the testbench ``mpv_tb``.
        own extraction until setup and hold are met in both modes at every
        corner, at most five times, and the finish stage removes its files
        on a miss. Scan chains are ordered by clock leaf after the tree.
-       The late-leaf clock move still acts in every round and keeps the
-       rounds from settling on S9.1's route (run S9.6).
+       The late-leaf clock move acts in round 1 only, an ECO route that
+       stops on DRT-1231 is tried again with the named pins' nets and
+       their neighbours' wires removed, and markers left by a route are
+       routed once more (commits 42817ab and a89cfb9). On S9.7's route
+       the rounds then went from -30.5 to -2.6 and -1.1 ps of FF hold
+       (run S10.1).
      - The timing gate of every round and of the finish stage (runs S9.6
        and S9.7); the same-host repeat of a detailed route (run S9.3).

@@ -291,6 +291,14 @@ close to their 25% cap. With edge feeds, 3% needs about half the power, about
 half of the M7 tracks, or feeds inside the die, which need a layer above M7
 (design specification, section 11.4).
 
+Release 1.1's drop figures took the flow's fitted wire resistance, which
+stood in its final database, in place of the kit's sheet resistance. With
+the kit's resistance the drop of a database of the same placement reads
+6.28% on VDD and 6.21% on VSS at 108.6 mW (run S10.3), and the flow of
+commit 7965d10 writes the kit's resistance into the final database. Run
+S10.1, a build of that flow that is not a release, read 6.27% and 6.17% at
+108.5 mW. Either is still above the block's 3%.
+
 9. Memories
 ===========
 

@@ -107,6 +107,13 @@ ECO round changes, repeats the rounds until its own extraction meets setup
 and hold, and fails instead of writing a GDS otherwise (run record
 015_repeatable_eco).
 
+The drop figure of release 1.1 (7.13% on VDD, 7.01% on VSS) took the
+flow's fitted wire resistance, which set_layer_rc had written into the
+final database's layers, in place of the kit's sheet resistance. Read
+again with the kit's resistance, the routed database of run S9.6, whose
+placement, tree and global route repeat S8.1's, gave 6.28% and 6.21% (run S10.3, run record 016_eco_convergence_power). Release 1.1's
+drop is therefore overstated by about 0.85 points; it still exceeds 3%.
+
 6. What was not run
 ===================
 

@@ -99,6 +99,10 @@ S9.5   bbfc0fc  formal     n/a                     n/a            n/a     n/a   
 S9.6   d257050  eco        +13.0 (func SS)         0              -40.5   n/a       0       n/a        n/a         n/a     015_repeatable_eco.rst
 S9.7   d257050  droute     -79.9 / -44.6           -357           -16.7   0         0       n/a        n/a         n/a     015_repeatable_eco.rst
 S9.8   f3f0972  groute     stopped                 n/a            n/a     n/a       n/a     n/a        n/a         n/a     015_repeatable_eco.rst
+S10.1  42817ab  signoff    +11.7 (func SS)         0              +5.0    n/a       1       6.27%      9,554       49,327  016_eco_convergence_power.rst
+S10.2  42817ab  power      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     016_eco_convergence_power.rst
+S10.3  f3f0972  ir         n/a                     n/a            n/a     n/a       n/a     6.28%      n/a         n/a     016_eco_convergence_power.rst
+S10.4  a89cfb9  signoff    +11.7 (func SS)         0              +5.0    n/a       0       6.27%      9,554       49,327  016_eco_convergence_power.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -218,3 +222,16 @@ ECO rounds of commit d257050 on S9.1's detailed route, outside make; its
 hold is the gate's worst after round 4. S9.7 builds commit d257050 from
 S9.1's placement; its figures are the extracted detailed route, and its
 first ECO route stopped with DRT-1231. S9.8 rebuilds commit f3f0972 through its global route.
+
+S10.1 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in a clone
+of commit 42817ab whose build folder is S9.7's: the route of S9.7 was kept
+by hand (its inputs differ from 42817ab's by two comment lines), the ECO
+rounds are 42817ab's, and the finish stage, views and signoff ran with
+commit 7965d10, pulled into the clone during the rounds. Its DRC column is
+the router marker that signoff's routing check failed on. S10.2 is
+signoff's power alone on the finish stage of S9.6's last round. S10.3
+rebuilds the S5.5 state of commit f3f0972 through its detailed route with
+signoff's power and ir alone, and reads S10.2's database again with the
+kit's resistance. S10.4 is S10.1's last round with the marker step of
+commit a89cfb9 run by hand, its finish stage and GDS, and a full signoff
+run without --record.

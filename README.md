@@ -18,7 +18,8 @@ table north of the sibling FIFO, the sibling FIFO against the south edge,
 index queues in the west corners, the permutation ring east of the macros,
 M7 straps in pink. Its placement, coloured by unit with the macros labelled
 and the grid shown, is in doc/mpv_placed.png (run S7.6, whose placement
-S8.1 repeats), and the VDD drop map of its signoff in doc/mpv_ir.png.
+S8.1 repeats). The VDD drop map in doc/mpv_ir.png is that of run S10.4
+(6.27%, with the kit's wire resistance; see below).
 
 **Status: release 1.1, SIGNOFF OPEN, not signed off.** Release 1.1 is the
 build that `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` made from a
@@ -40,7 +41,9 @@ S8.1 only. A second clean-checkout build of af82af0's flow on another host
 (run S9.0) came out with a different detailed route, and its three ECO
 rounds, which routed every net again, left hold at -9.5 ps at FF on 11
 endpoints in both modes: SIGNOFF FAIL on slack, with ir open. The finish
-stage still wrote its GDS and views.
+stage still wrote its GDS and views. Its drop figure took the flow's
+fitted wire resistance, which stood in the final database; the kit's
+resistance gives about 6.28% on such a database (run S10.3).
 
 **Work since release 1.1 (not a release).** The flow of commit d257050 and
 later reroutes only the nets that an ECO round changes, repeats the rounds
@@ -48,16 +51,29 @@ until its own extraction meets setup and hold in both modes at every
 corner (at most five), and fails instead of writing a GDS or view when the
 last round or the filled database still misses. It also orders each scan
 chain by clock leaf after the tree and repairs setup at global route with
-a 10 ps margin. On the detailed route of run S9.1 the new ECO met setup in
-its first round (+13.0 ps) but did not settle hold within five rounds
-(run S9.6), because the late-leaf clock move acts in every round and each
-route of the moved leaves shifts the SRAM write-data hold by 30 to 60 ps.
-From the placement of S9.1 the same flow's first ECO route stopped on two
-scan-enable pins without an access point (DRT-1231, run S9.7), because the
-retry that should free the wires around them cannot read their names.
-`make finish` therefore stops in the ECO rounds today, as it must when
-timing is missed or the route fails; no clean build of this flow has been made, and release
-1.2 is not made. Records are in runs/015_repeatable_eco.rst.
+a 10 ps margin. Commit 42817ab moves late clock leaves in the first ECO
+round only (moved in every round, they kept hold from settling, run S9.6)
+and retries an ECO route that stops on DRT-1231 with the named pins' nets
+freed (run S9.7). Commit a89cfb9 routes once more the nets of any marker
+that an ECO route leaves. Commit 7965d10 writes the kit's wire resistance
+into the final database: the flow's fitted estimate had stood there, and
+signoff's drop check read it, which alone took the drop from 6.28% to
+7.13% on the same database (run S10.3, review row R31).
+
+Run S10.1 took the detailed route of S9.7 (same host, same inputs but two
+comment lines) through the ECO rounds of commit 42817ab, the finish stage
+and views of 7965d10 and `make signoff`: the rounds met extracted timing
+after four (FF hold -30.5, -2.6, -1.1, +5.0 ps), and signoff ended
+`SIGNOFF FAIL: 24 passed; failed: routing; open: ir, goals`. The routing
+miss is one M3 spacing marker at node queue 1's macro pin that all four
+rounds left. Run S10.4 applied commit a89cfb9's marker step to that
+database by hand and signed it off again: `SIGNOFF OPEN: 26 passed;
+open: ir, goals` (lock not applicable in a clone without the locked
+limits beside it). Setup +11.7 ps, hold +5.0 ps at FF, drop 6.27% on VDD
+and 6.17% on VSS, 108.5 mW, router markers 0, and in S10.1 every own
+check passes. Neither is a
+clean-checkout build, and release 1.2 is not made. Records are in
+runs/016_eco_convergence_power.rst.
 
 **Repeatability.** On one host, at a fixed `NUM_THREADS`, every stage
 repeats exactly: two detailed routes of the same global route gave a
@@ -96,8 +112,8 @@ run --release` on the same build.
 | Routing | clean | no router marker after each route | S8.1 | met |
 | DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S8.1 | met on the sampled windows |
 | LVS | clean | passes | S8.1 | met |
-| Workload power | at most 95 mW (own goal) | 108.6 mW at TT | S8.1 | open |
-| Static IR drop per rail | at most 3% | 7.13% VDD, 7.01% VSS at 108.6 mW; three attempts recorded (runs/011), the best routed figure 6.19% VSS in S5.5 | S8.1; S5.5 | open |
+| Workload power | at most 95 mW (own goal) | 108.6 mW at TT; 108.5 mW, split by cause in runs/016 | S8.1; S10.4, S10.2 | open |
+| Static IR drop per rail | at most 3% | 7.13% VDD, 7.01% VSS at 108.6 mW, read with the flow's fitted wire resistance; 6.27% VDD, 6.17% VSS at 108.5 mW with the kit's (not a release); three attempts recorded (runs/011) | S8.1; S10.3, S10.4 | open |
 | Starting utilization | 46% | 45.95% | S6.4, ccb1d82 | met |
 | Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S8.1 | met |
 | Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S8.1 (`make own-checks`) | met |
