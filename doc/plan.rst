@@ -687,7 +687,9 @@ port registers still land more than 30 ps after the register mean on the
 extracted route is hung in the routed ECO on an earlier tap that drives
 buffers only, aiming 10 ps after the mean. The result registers came
 68 ps late behind such a repeater (run S7.2) and 36.2 ps after the move
-(run S7.7).
+(run S7.7). The leaves move in the first ECO round only: judged again in
+every round on the estimate of their new nets, they swung between two taps
+and the SRAM write-data hold behind them never settled (run S9.6).
 
 Every other clock gate is moved to the centre of its registers before the
 tree is built, so that its branch starts beside its sinks. Port registers
