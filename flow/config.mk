@@ -111,6 +111,17 @@ export SYNTH_FLOP_DONT_USE    =  DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaf buffer of the register trees; the trunk is BUFx12 (flow/cts.tcl)
+export CTS_LEAF_BUFFER        ?= BUFx6f_ASAP7_75t_L
+
+# XOR gates with more slack than this after the tree take the xp5 size
+# (flow/post_cts.tcl)
+export XOR_DOWNSIZE_SLACK_PS  ?= 150
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

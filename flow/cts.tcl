@@ -12,6 +12,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block        [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_L
 
+# The leaf buffers drive about ten flops each (841 of the 997 tree buffers
+# of run S10.1), and a BUFx12 there spends 1.43 units of internal energy a
+# toggle against 0.77 for a BUFx6f with the same input capacitance. The
+# trunk keeps BUFx12.
+set leaf_buffer  $::env(CTS_LEAF_BUFFER)
+
 # ----------------------------------------------------------------------------
 # Clock gates beside their sinks
 # ----------------------------------------------------------------------------
@@ -94,7 +100,8 @@ foreach {gate inst} $sram_gates {
 # Tree
 # ----------------------------------------------------------------------------
 
-# A tree of BUFx12 with clock wires estimated on M5. The root nets keep the
+# A tree of BUFx12 with leaf buffers of CTS_LEAF_BUFFER, clock wires
+# estimated on M5. The root nets keep the
 # default rule, because repair_timing stops with ODB-0445 on a tree built
 # with one. Dummy loads are left out, since the tree builder finds no
 # physical master for its INVx3 load (CTS-0118).
@@ -102,6 +109,7 @@ configure_cts_characterization -max_slew 60e-12
 clock_tree_synthesis \
   -root_buf                      $clock_buffer \
   -buf_list                      $clock_buffer \
+  -sink_clustering_buffer        $leaf_buffer \
   -sink_clustering_enable \
   -macro_clustering_max_diameter 40 \
   -distance_between_buffers      40 \

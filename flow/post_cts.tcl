@@ -22,8 +22,8 @@ report_stage_slack 5_2_before
 
 # The tree builder sizes for 60 ps at its own estimate, and a few nets come
 # out slower at the typical corner (the clk_noc leaf buffers' inputs, behind
-# the repeaters of the trunk that spans the die). Their drivers are taken up
-# to x16, or x24 if already there.
+# the repeaters of the trunk that spans the die). Their drivers are taken
+# one size up: x6f to x8, x12 to x16f, x16f to x24.
 set upsized 0
 foreach {slew name} [clock_slews] {
   if {$slew <= 55.0 || [string first / $name] < 0} {
@@ -42,7 +42,7 @@ foreach {slew name} [clock_slews] {
   set master [[$driver getMaster] getName]
   set bigger ""
   if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
-    set bigger [expr {$drive < 16 ? "BUFx16f_ASAP7_75t_$flavour" : "BUFx24_ASAP7_75t_$flavour"}]
+    set bigger [dict get {2 BUFx4f 3 BUFx4f 4 BUFx6f 6 BUFx8 8 BUFx12 10 BUFx12 12 BUFx16f 16 BUFx24 24 BUFx24} $drive]_ASAP7_75t_$flavour
   } elseif {$master eq "ICGx4_ASAP7_75t_L"} {
     set bigger ICGx8DC_ASAP7_75t_L
   }
@@ -60,6 +60,80 @@ puts "clock: $upsized clock drivers taken one size up for slew"
 source flow/scan_order.tcl
 reorder_scan_chains
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# XOR gates with slack to spare
+# ----------------------------------------------------------------------------
+
+# Synthesis maps the permutation's parity and chi trees to XNOR2x2 and
+# XOR2x2 (16,160 and 3,377 cells, 16.5 and 3.2 mW of run S10.2), and most of
+# them have more than 150 ps of slack at the slow corner once the tree is
+# built. The xp5 size has the same input capacitance and about 40% of the
+# internal energy a toggle at the typical corner. Each such gate with more
+# slack than XOR_DOWNSIZE_SLACK_PS at its output takes the xp5 size, unless
+# its net then misses a slew or capacitance limit, and the setup repair
+# below sizes up again on any path that this leaves short.
+proc downsize_xor_gates {threshold} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set sizes [dict create XNOR2x2_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L XOR2x2_ASAP7_75t_L XOR2xp5_ASAP7_75t_L]
+  set names {}
+  foreach inst [get_cells -filter "ref_name =~ X*OR2x2_ASAP7_75t_L"] {
+    set slack [get_property [get_pins [get_full_name $inst]/Y] slack_max]
+    if {$slack ne "INF" && $slack > $threshold} {
+      lappend names [get_full_name $inst]
+    }
+  }
+  set swapped [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "xor: [llength $names] gates listed, $name not found"
+    }
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster [dict get $sizes $master]]
+    dict set swapped $name $master
+  }
+  estimate_parasitics -placement
+
+  # A gate whose net then misses the slew or capacitance limit, with the
+  # 10% margin of the electrical repair, keeps its x2 size: a buffer there
+  # would cost more than the size saves.
+  set reverted 0
+  set_max_transition 288 [current_design]
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types $check -violators -corner slow -format end} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      error "xor: report_check_types $check failed: $message"
+    }
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $text] {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $pin]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach candidate [[$iterm getNet] getITerms] {
+        set name [[$candidate getInst] getName]
+        if {[$candidate isOutputSignal] && [dict exists $swapped $name]} {
+          [$candidate getInst] swapMaster [$db findMaster [dict get $swapped $name]]
+          dict unset swapped $name
+          incr reverted
+        }
+      }
+    }
+  }
+  set_max_transition 320 [current_design]
+  return [list [dict size $swapped] $reverted]
+}
+
+lassign [downsize_xor_gates $::env(XOR_DOWNSIZE_SLACK_PS)] downsized reverted
+estimate_parasitics -placement
+puts "xor: $downsized XOR gates with over $::env(XOR_DOWNSIZE_SLACK_PS) ps of slack taken to xp5, $reverted kept at x2 for slew or capacitance"
+report_stage_slack 5_2_xor
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -28,13 +28,13 @@ finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 # ----------------------------------------------------------------------------
 
 $(STAMP_DIR)/5_1_cts.sha: $(STAMP_DIR)/3_4_dpl.sha flow/cts.tcl flow/clock_taps.tcl $(ROUTE_SETUP) $(LIB_TYPICAL) FORCE
-	$(call update_stamp)
+	$(call update_stamp,$(CTS_LEAF_BUFFER))
 
 $(BUILD_DIR)/5_1_cts.odb: $(STAMP_DIR)/5_1_cts.sha $(BUILD_DIR)/3_4_dpl.odb
 	$(call run_route_stage,flow/cts.tcl,5_1_cts)
 
 $(STAMP_DIR)/5_2_post_cts.sha: $(STAMP_DIR)/5_1_cts.sha flow/post_cts.tcl flow/scan_order.tcl FORCE
-	$(call update_stamp)
+	$(call update_stamp,$(XOR_DOWNSIZE_SLACK_PS))
 
 $(BUILD_DIR)/5_2_post_cts.odb: $(STAMP_DIR)/5_2_post_cts.sha $(BUILD_DIR)/5_1_cts.odb
 	$(call run_route_stage,flow/post_cts.tcl,5_2_post_cts)
