@@ -23,6 +23,8 @@ set block [ord::get_db_block]
 # Every SRAM draws 4 mW. The logic draws 35 mW in all, shared out by cell
 # area, so the current follows where the cells are placed. IR_MACRO_MW and
 # IR_LOGIC_MW set other figures, such as those of signoff's power check.
+# IR_POWER_TSV takes each instance's power from a signoff power run
+# instead, so that a grid variant is judged with the ring's own current.
 set supply      0.7
 set macro_power 4.0e-3
 set logic_power 35.0e-3
@@ -62,11 +64,62 @@ foreach inst [$block getInsts] {
 # finds an instance by a name pattern and misses escaped names such as
 # state_q\\[12\\]. An instance left out draws nothing.
 set scene [sta::cmd_scene]
-foreach inst [macro_instances] {
-  psm::set_inst_power $inst $scene $macro_power
-}
-foreach {inst area} $logic {
-  psm::set_inst_power $inst $scene [expr {$logic_power * $area / $logic_area}]
+set power_source "logic, by cell area"
+if {[info exists ::env(IR_POWER_TSV)] && $::env(IR_POWER_TSV) ne ""} {
+  # Power by instance from a signoff power run (power/instances.tsv: name,
+  # cell, internal, switching, leakage and total watts). The SRAMs take
+  # their row plus the fixed macro power; a cell that the file does not
+  # name (a later stage's buffer) takes the file's mean power a unit of
+  # cell area.
+  set listed [dict create]
+  set stream [open $::env(IR_POWER_TSV) r]
+  gets $stream header
+  if {[lindex [split $header \t] 5] ne "total_w"} {
+    error "ir: $::env(IR_POWER_TSV) has no total_w column"
+  }
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    dict set listed [string map {\\ {}} [lindex $fields 0]] [lindex $fields 5]
+  }
+  close $stream
+  set matched_power 0.0
+  set matched_area  0.0
+  set unmatched     {}
+  foreach {inst area} $logic {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $listed $name]} {
+      set watts [dict get $listed $name]
+      psm::set_inst_power $inst $scene $watts
+      set matched_power [expr {$matched_power + $watts}]
+      set matched_area  [expr {$matched_area + $area}]
+    } else {
+      lappend unmatched $inst $area
+    }
+  }
+  set density [expr {$matched_power / $matched_area}]
+  set unmatched_power 0.0
+  foreach {inst area} $unmatched {
+    psm::set_inst_power $inst $scene [expr {$density * $area}]
+    set unmatched_power [expr {$unmatched_power + $density * $area}]
+  }
+  set logic_power [expr {$matched_power + $unmatched_power}]
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    if {![dict exists $listed $name]} {
+      error "ir: $::env(IR_POWER_TSV) does not list macro $name"
+    }
+    psm::set_inst_power $inst $scene [expr {$macro_power + [dict get $listed $name]}]
+  }
+  set power_source [format "logic, by instance (%d of %d cells named)" \
+                      [expr {([llength $logic] - [llength $unmatched]) / 2}] [expr {[llength $logic] / 2}]]
+  puts "ir: power by instance from $::env(IR_POWER_TSV), [expr {[llength $unmatched] / 2}] cells by area"
+} else {
+  foreach inst [macro_instances] {
+    psm::set_inst_power $inst $scene $macro_power
+  }
+  foreach {inst area} $logic {
+    psm::set_inst_power $inst $scene [expr {$logic_power * $area / $logic_area}]
+  }
 }
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
@@ -108,7 +161,7 @@ set channel [open $report_dir/grid_ir.$ir_stage.txt w]
 puts $channel "Static IR drop of the grid, $ir_stage, fed at the M7 strap ends on the north and south edges"
 puts $channel ""
 puts $channel [format "%-28s %8.1f mW" "macros, [format %.1f [expr {1e3 * $macro_power}]] mW each" [expr {1e3 * $macro_power * [llength [macro_instances]]}]]
-puts $channel [format "%-28s %8.1f mW over %d cells" "logic, by cell area" [expr {1e3 * $logic_power}] [expr {[llength $logic] / 2}]]
+puts $channel [format "%-28s %8.1f mW over %d cells" $power_source [expr {1e3 * $logic_power}] [expr {[llength $logic] / 2}]]
 puts $channel [format "%-28s %8.3f V" "supply" $supply]
 puts $channel ""
 puts $channel [format "%-5s %10s %8s %6s  %s" net worst_mV worst_% feeds location]
