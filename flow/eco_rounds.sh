@@ -43,6 +43,7 @@ while :; do
     ECO_ROUND=$round BUILD_DIR=$folder $openroad_run flow/$1.tcl > "$logs/$2.log" 2>&1 || { tail -30 "$logs/$2.log"; exit 1; }
     grep -E '^slack:|^route:' "$logs/$2.log"
   done
+  BUILD_DIR=$folder bash flow/eco_reroute.sh "$folder" "$logs/6_4_eco$round" || exit 1
   cp "$folder/6_4_eco.odb"  "$build/6_4_eco$round.odb"
   cp "$folder/6_4_eco.spef" "$build/6_4_eco$round.spef"
 done

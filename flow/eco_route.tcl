@@ -36,26 +36,12 @@ connect_supplies
 # Detailed route
 # ----------------------------------------------------------------------------
 
-route_changed_nets $build_dir/6_4_eco_snapshot.txt $report_dir/6_4_eco_drc.rpt
-
-set markers 0
-if {[file exists $report_dir/6_4_eco_drc.rpt]} {
-  set channel [open $report_dir/6_4_eco_drc.rpt r]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
+# The changed nets are routed here, and any that must be routed again in a
+# session of their own are left without wires for flow/eco_reroute.sh.
+set pending [route_changed_nets $build_dir/6_4_eco_snapshot.txt $report_dir/6_4_eco_drc.rpt]
+if {$pending > 0} {
+  puts "route: $pending nets left for a new session's route"
+  save_stage 6_4_eco
+} else {
+  finish_eco_route $report_dir/6_4_eco_drc.rpt
 }
-puts "route: $markers router violations after the ECO route"
-if {![design_is_routed]} {
-  error "6_4_eco: unrouted nets remain"
-}
-
-check_supplies 6_4_eco
-save_stage 6_4_eco
-
-# Shift-mode timing of the new route, extracted after the database is
-# written. The functional timing is reported by the finish stage.
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/6_4_eco.spef
-read_spef $build_dir/6_4_eco.spef
-report_stage_slack 6_4_eco_shift

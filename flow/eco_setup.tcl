@@ -560,48 +560,95 @@ proc nets_near {inst_name distance} {
 # itself reads only "DRT-1231": the pins stand in the router's messages,
 # which are captured for that. The wires of each such pin's net and of the
 # nets around its cell then go too, over a wider reach at each try.
+#
+# Markers that a route leaves (an M3 spacing to a macro pin in run S10.1)
+# are routed once more: the signal nets that the report names lose their
+# wires. A second detailed_route in the same session comes back to the
+# markers of the first, the same count to the marker (1,565 and 328 in the
+# two rounds of run S11.1, each after removing the wires of every marker's
+# nets), so each such route runs in a session of its own
+# (flow/eco_reroute.sh), one detailed_route a session.
 proc route_changed_nets {snapshot drc_report} {
-  set block [ord::get_db_block]
   set nets [changed_nets $snapshot]
   puts "route: [destroy_wires $nets] wires removed for the changed nets"
-  set reaches {3 8 20}
-  for {set try 0} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  return [route_session $drc_report 0]
+}
+
+# One detailed route. The nets to route again in the next session lose
+# their wires here, and their count is left in the reports for
+# flow/eco_reroute.sh: 0 when the route stopped without a marker on a
+# signal net.
+proc route_session {drc_report try} {
+  set block   [ord::get_db_block]
+  set reaches {3 8 20 20 20 20}
+  set reach   [lindex $reaches [expr {min($try, [llength $reaches] - 1)}]]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set text [utl::teeStringEnd]
+  set stale {}
+  if {$failed} {
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $try >= [llength $reaches]} {
+    if {![llength $pins]} {
       error "route: detailed route failed: $message"
     }
-    set reach [lindex $reaches $try]
     foreach {line pin} $pins {
       set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set stale [nets_near $inst_name $reach]
+      set near [nets_near $inst_name $reach]
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
         set iterm [$block findITerm [string map {\\ {}} $pin]]
       }
       if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
-        lappend stale [$iterm getNet]
+        lappend near [$iterm getNet]
       }
-      if {![llength $stale]} {
+      if {![llength $near]} {
         error "route: detailed route failed on $pin, which names no cell of the block"
       }
-      puts "route: no access point on $pin, [destroy_wires [lsort -unique $stale]] wires of its net and within $reach um removed"
+      puts "route: no access point on $pin, its net and [llength $near] nets within $reach um to route again"
+      lappend stale {*}$near
+    }
+    # Whatever the stopped route left is checked again by the next session
+    foreach net [marker_nets $drc_report] {
+      lappend stale $net
+    }
+  } else {
+    set stale [marker_nets $drc_report]
+    if {[llength $stale]} {
+      puts "route: markers left on [llength $stale] nets, to route again in a new session"
     }
   }
-
-  # Markers left by the incremental route (an M3 spacing to a macro pin in
-  # run S10.1, kept through three rounds) are routed once more: the signal
-  # nets that the report names lose their wires and are routed again.
-  set stale [marker_nets $drc_report]
+  set stale [lsort -unique $stale]
   if {[llength $stale]} {
-    puts "route: markers left on [llength $stale] nets, [destroy_wires $stale] wires removed and routed again"
-    detailed_route -output_drc $drc_report -verbose 1
+    puts "route: [destroy_wires $stale] wires removed for the next session's route"
   }
+  set channel [open $::report_dir/6_4_eco_reroute.txt w]
+  puts $channel [llength $stale]
+  close $channel
+  return [llength $stale]
+}
+
+# The routed round's database and its shift-mode timing, extracted after
+# the database is written. The functional timing is reported by the finish
+# stage.
+proc finish_eco_route {drc_report} {
+  set markers 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report r]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  puts "route: $markers router violations after the ECO route"
+  if {![design_is_routed]} {
+    error "6_4_eco: unrouted nets remain"
+  }
+  check_supplies 6_4_eco
+  save_stage 6_4_eco
+
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build_dir/6_4_eco.spef
+  read_spef $::build_dir/6_4_eco.spef
+  report_stage_slack 6_4_eco_shift
 }
 
 # Signal nets named as a source of a marker in the router's report

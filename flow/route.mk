@@ -66,13 +66,15 @@ $(BUILD_DIR)/6_2_droute.spef: $(STAMP_DIR)/6_3_extract.sha $(BUILD_DIR)/6_2_drou
 	$(call run_route_stage,flow/extract.tcl,6_3_extract)
 
 # Functional repair in one session, then shift-mode hold and the route in
-# another, since one session holds one set of constraints
-$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco_setup.tcl flow/clock_taps.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_SHIFT) FORCE
+# another, since one session holds one set of constraints; a route again of
+# what that route left takes a session of its own (flow/eco_reroute.sh)
+$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco_setup.tcl flow/clock_taps.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_reroute.sh $(SDC_SHIFT) FORCE
 	$(call update_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/6_2_droute.spef
 	$(call run_route_stage,flow/eco.tcl,6_4_eco_func)
 	$(call run_route_stage,flow/eco_route.tcl,6_4_eco)
+	bash flow/eco_reroute.sh $(BUILD_DIR) $(LOG_DIR)/6_4_eco
 
 # Later rounds repair each route on its own extraction while its setup or
 # hold misses in either mode (flow/eco_rounds.sh). The first round's clock
