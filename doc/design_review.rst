@@ -350,8 +350,18 @@ A run name is a run of the testbench ``mpv_tb``.
      - The M7 pitch set by column current read 5.62% against 6.71% on the
        same database (S5.7), but its detailed route stalled on M6 shorts.
      - Major
-     - Open. The fourth grid attempt has not been started.
-     - None yet.
+     - Open. A fourth attempt in flow/pdn.tcl with M6 as committed put
+       the three M7 pairs that the 25% cap leaves into the ring (pitch
+       3.3 for 3.6 um, M7 24.62%): the drop estimated with each cell's
+       power fell by 10% on VDD and 4% on VSS, global route had no
+       overflow, and the detailed route left 15 to 26% more markers in
+       its first three passes, so it stays out of the flow. Taking M7
+       from over the SRAMs moved the worst point onto node queue 0
+       (6.70%). The drop is bounded by the feed at the north and south
+       strap ends and by the power; mpv:ir stays pending.
+     - flow/grid_ir.tcl with IR_POWER_TSV (within 0.08 points of
+       signoff's drop on run S10.4), global route and three detailed
+       passes of the variant (run S11.7).
    * - R33
      - Nothing says where the 108.6 mW goes beyond the SRAMs' fixed 36 mW,
        and no figure bounds it.
@@ -366,7 +376,12 @@ A run name is a run of the testbench ``mpv_tb``.
        logic 27.1, clock tree 9.2, wire and slew buffers 7.4 (4,286
        cells), hold buffers 2.3, port buffers 0.5; signal wire takes
        20.7 of the 32.1 mW of switching power, and leakage outside the
-       SRAMs is 0.08 mW. No fix was built or measured yet.
+       SRAMs is 0.08 mW. Two fixes are in the flow (commit ccf5359):
+       clock leaf buffers in BUFx6f, which also cut the hold buffers
+       after the tree from 3,773 to 726, and XOR gates with over 150 ps
+       of slack in xp5, 17,020 of 19,537 (runs S11.2 and S11.3). At the
+       tree stage the estimate fell from 104.95 to 100.34 mW; the routed
+       figure is in runs/017.
      - signoff goals check (power_mw), pending with the figure of S8.1.
    * - R34
      - Run records spoke of a placement milestone, and the view script
@@ -400,6 +415,18 @@ A run name is a run of the testbench ``mpv_tb``.
        their neighbours' wires removed, and markers left by a route are
        routed once more (commits 42817ab and a89cfb9). On S9.7's route
        the rounds then went from -30.5 to -2.6 and -1.1 ps of FF hold
-       (run S10.1).
+       (run S10.1). The router's report of a route again in the same
+       session repeated the first route's markers to the marker (1,565
+       and 328 in the two rounds of the clean build S11.1), where
+       signoff's routing check found none on the final database and a new
+       session's route of round 2's database started and ended with none
+       (run S11.5); each route again now runs in a session of its own
+       (commit 0bda4d1), so that the flow judges a route by a report that
+       describes it. The
+       late-leaf move does not weigh the load that it adds to a tap: the
+       three leaves that it moves read 108 ps of input slew at TT, which
+       signoff's clock check, over the register clock pins, does not see
+       (run S11.6).
      - The timing gate of every round and of the finish stage (runs S9.6
-       and S9.7); the same-host repeat of a detailed route (run S9.3).
+       and S9.7); the same-host repeat of a detailed route (run S9.3);
+       the routing check of runs S11.1 and S11.5.

@@ -563,11 +563,14 @@ proc nets_near {inst_name distance} {
 #
 # Markers that a route leaves (an M3 spacing to a macro pin in run S10.1)
 # are routed once more: the signal nets that the report names lose their
-# wires. A second detailed_route in the same session comes back to the
-# markers of the first, the same count to the marker (1,565 and 328 in the
-# two rounds of run S11.1, each after removing the wires of every marker's
-# nets), so each such route runs in a session of its own
-# (flow/eco_reroute.sh), one detailed_route a session.
+# wires. The report of a second detailed_route in the same session repeats
+# the markers of the first to the marker (1,565 and 328 in the two rounds of
+# run S11.1, each after the wires of every marker's nets were removed and
+# routed again), while signoff's routing check found none on the final
+# database and a route of round 2's database in a new session started and
+# ended with none (run S11.5). The flow then judged a route by a report
+# that did not describe it, so each such route runs in a session of its
+# own (flow/eco_reroute.sh), one detailed_route a session.
 proc route_changed_nets {snapshot drc_report} {
   set nets [changed_nets $snapshot]
   puts "route: [destroy_wires $nets] wires removed for the changed nets"
