@@ -291,13 +291,16 @@ close to their 25% cap. With edge feeds, 3% needs about half the power, about
 half of the M7 tracks, or feeds inside the die, which need a layer above M7
 (design specification, section 11.4).
 
-Release 1.1's drop figures took the flow's fitted wire resistance, which
-stood in its final database, in place of the kit's sheet resistance. With
-the kit's resistance the drop of a database of the same placement reads
-6.28% on VDD and 6.21% on VSS at 108.6 mW (run S10.3), and the flow of
-commit 7965d10 writes the kit's resistance into the final database. Run
-S10.1, a build of that flow that is not a release, read 6.27% and 6.17% at
-108.5 mW. Either is still above the block's 3%.
+Release 1.1's drop figures (7.13% and 7.01%) took the flow's fitted wire
+resistance, which stood in its final database, in place of the kit's
+sheet resistance (run S10.3). Release 1.2 writes the kit's resistance
+into the final database and reads 6.26% on VDD and 6.17% on VSS at
+108.5 mW (run S11.1): 43.8 mV, about twice the block's 21 mV. A fourth
+grid attempt, the M7 pairs that the cap leaves put over the ring, was
+estimated a tenth lower and is not in the flow (run S11.7). The chip grid
+should therefore plan for the block's own drop of about 44 mV at the
+workload, or for less power: the drop goes with the power, and 3% needs
+about 52 mW with this grid.
 
 9. Memories
 ===========
@@ -335,57 +338,58 @@ as their LEF pins.
 10. Sign-off state
 ==================
 
-The block is not signed off. Release 1.1 is the build that ``make
-signoff`` made from a clean checkout of commit af82af0 (run S8.1). It
-ended SIGNOFF OPEN: 26 checks pass and ir is open, and every own check
-passes. The state of every check is listed below with the run that gave
-its figure. The runs are described in the run records.
+The block is not signed off. Release 1.2 is the build that ``make
+signoff`` made from a clean checkout of commit d316cf6 (run S11.1). It
+ended SIGNOFF OPEN: 26 checks pass, and ir and the own power goal are
+open; every own check passes. The state of every check is listed below
+with the run that gave its figure. The runs are described in the run
+records.
 
 The figures after detailed routing are those of that build and host. A
 detailed route repeats exactly on one host at a fixed thread count, but
-not between hosts, and a second clean build of the same flow on another
-host missed hold by 9.5 ps at FF (run S9.0). A chip team that rebuilds
-the block must therefore take the views of S8.1, or rebuild with the flow
-of commit d257050 or later, which fails rather than write views from a
-route that misses its own extracted timing.
+not between hosts (runs S9.0 and S9.1). The flow of release 1.2 repeats
+its ECO rounds on its own extraction until setup and hold are met in both
+modes, and fails rather than write views from a route that misses them,
+so a rebuild on another host ends met or fails; its figures can differ
+from S11.1's by a few ps.
 
 =====================================  ==================  ==========================================  ===========  ===========
 Check                                  Limit               Figure                                      Run          State
 =====================================  ==================  ==========================================  ===========  ===========
-Setup, both clocks, both modes         WNS >= 0            +16.6 ps on clk_core at SS                  S8.1         Met
-Hold, every corner, both modes         WNS >= 0            +5.5 ps at FF, +12.5 ps at TT, +24.0 ps     S8.1         Met
+Setup, both clocks, both modes         WNS >= 0            +12.5 ps on clk_core at SS                  S11.1        Met
+Hold, every corner, both modes         WNS >= 0            +2.1 ps at FF, +12.7 ps at TT, +24.5 ps     S11.1        Met
                                                            at SS
-Port registers from the clock mean     46.9 ps clk_core,   34.8 ps clk_core, 21.4 ps clk_noc at SS     S8.1         Met
+Port registers from the clock mean     46.9 ps clk_core,   43.0 ps clk_core, 21.7 ps clk_noc at SS     S11.1        Met
                                        41.7 ps clk_noc
-Clock slew, register and macro pins    60 ps at TT         23.7 ps                                     S8.1         Met
-Slew, every corner                     320 ps              No miss, worst 307.4 ps at SS               S8.1         Met
-Capacitance and fanout                 Liberty limits      No miss                                     S8.1         Met
-Workload power                         None                108.6 mW at TT                              S8.1         Measured
-Static IR drop per rail                3% of 0.7 V         7.13% on VDD and 7.01% on VSS at 108.6 mW,  S8.1         Open
+Clock slew, register clock pins        60 ps at TT         40.9 ps                                     S11.1        Met
+Slew, every corner                     320 ps              No miss, worst 286.4 ps at SS               S11.1        Met
+Capacitance and fanout                 Liberty limits      No miss                                     S11.1        Met
+Workload power                         95 mW (own goal)    108.48 mW at TT                             S11.1        Open
+Static IR drop per rail                3% of 0.7 V         6.26% on VDD and 6.17% on VSS at 108.5 mW,  S11.1        Open
                                                            worst at (185.8, 77.0) um
-Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S8.1         Met
+Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S11.1        Met
                                        of M6 and M7
-Global-route overflow                  0                   0 on the clocked design                     S8.1         Met
-Detailed route                         Clean               No router marker after each route           S8.1         Met
-DRC                                    Clean               Clean on 87 of the 435 windows              S8.1         Met on the
+Global-route overflow                  0                   0 on the clocked design                     S11.1        Met
+Detailed route                         Clean               No marker (signoff's router check)          S11.1        Met
+DRC                                    Clean               Clean on 87 of the 435 windows              S11.1        Met on the
                                                                                                                     sampled
                                                                                                                     windows
-LVS                                    Clean               Passes                                      S8.1         Met
+LVS                                    Clean               Passes                                      S11.1        Met
 Starting utilization                   46%                 45.95%                                      S6.4         Met
-Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S8.1         Met
+Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S11.1        Met
                                                            of branches, 29 of 30 and 19 of 20 mutants
-Gate-level simulation                  Pass                24 of 24, both netlists                     S8.1         Met
-Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S8.1         Met
-Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S8.1         Met
-Four-state reset                       No unknown control  RTL and final netlist pass                  S8.1         Met
+Gate-level simulation                  Pass                24 of 24, both netlists                     S11.1        Met
+Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S11.1        Met
+Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S11.1        Met
+Four-state reset                       No unknown control  RTL and final netlist pass                  S11.1        Met
                                        output
-Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S8.1         Met
-Throughput ratio                       1.05                1.0259                                      S8.1         Met
-Views agree                            Pass                941 signal ports and 2 supplies agree       S8.1         Met
+Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S11.1        Met
+Throughput ratio                       1.05                1.0259                                      S11.1        Met
+Views agree                            Pass                941 signal ports and 2 supplies agree       S11.1        Met
 =====================================  ==================  ==========================================  ===========  ===========
 
 The Liberty models leave out the constraints' timing derates. A top that
 applies no derate of its own therefore reads the setup and hold checks of
-in_tvalid 9 to 21 ps smaller and the clock-to-output arc of res_tvalid 22
-to 38 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S8.1).
+in_tvalid 9 to 22 ps smaller and the clock-to-output arc of res_tvalid 23
+to 40 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S11.1).
 Without the derates on both sides, model and block agree within 0.8 ps.

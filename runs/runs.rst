@@ -103,6 +103,13 @@ S10.1  42817ab  signoff    +11.7 (func SS)         0              +5.0    n/a   
 S10.2  42817ab  power      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     016_eco_convergence_power.rst
 S10.3  f3f0972  ir         n/a                     n/a            n/a     n/a       n/a     6.28%      n/a         n/a     016_eco_convergence_power.rst
 S10.4  a89cfb9  signoff    +11.7 (func SS)         0              +5.0    n/a       0       6.27%      9,554       49,327  016_eco_convergence_power.rst
+S11.1  d316cf6  signoff    +12.5 (func SS)         0              +2.1    0         0       6.26%      9,542       49,327  017_power_at_causes.rst
+S11.2  ccf5359  cts        +1.8 / +95.7            0              +5.1    n/a       n/a     n/a        n/a         n/a     017_power_at_causes.rst
+S11.3  ccf5359  cts        -10.7 / +95.7           -25.4          +5.1    n/a       n/a     n/a        n/a         n/a     017_power_at_causes.rst
+S11.5  0bda4d1  eco        +12.5 (gate)            0              +0.7    n/a       0       n/a        n/a         n/a     017_power_at_causes.rst
+S11.6  d316cf6  slew       n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     017_power_at_causes.rst
+S11.7  bc9f2ab  droute     -323.3 / -164.9 (GR)    -47,119        -71.4   0         10,452  4.73% est  n/a         n/a     017_power_at_causes.rst
+S11.8  d316cf6  release    +12.5 (func SS)         0              +2.1    0         0       6.26%      9,542       49,327  017_power_at_causes.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -235,3 +242,18 @@ signoff's power and ir alone, and reads S10.2's database again with the
 kit's resistance. S10.4 is S10.1's last round with the marker step of
 commit a89cfb9 run by hand, its finish stage and GDS, and a full signoff
 run without --record.
+
+S11.1 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit d316cf6 with an empty build folder: release 1.2. S11.2
+and S11.3 are the tree stage of commits on S11.1's placement, with the
+workload power estimated by scripts/power_estimate.tcl (S11.2: BUFx6f
+clock leaves; S11.3: the same with the XOR gates over 150 ps taken to
+xp5). S11.5 routes S11.1's round-2 database once in a new session (commit
+0bda4d1) and runs its finish stage and timing gate; its hold is the gate's
+worst at FF. S11.6 reads clock slew on S10.4's final database with the
+flow's report. S11.7 is the fourth grid attempt (ring M7 pitch 3.3 um)
+through its global route and three detailed passes: its WNS and hold are
+the global route's, its DRC column the markers after the third pass, its
+drop the placement estimate with each cell's power (4.73% against 5.25%
+for the committed grid).
+S11.8 is ``signoff run --release`` on S11.1's build.

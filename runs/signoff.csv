@@ -1,17 +1,17 @@
 name,figure,value
 mpv,bench_cycles_per_node,6.1554
 mpv,bench_round_stages,4
-mpv,cell_area_um2,9554.48
+mpv,cell_area_um2,9541.97
 mpv,core_area_um2,39422
 mpv,die_area_um2,41264.9
 mpv,excepted_endpoints,12
 mpv,exceptions,6
-mpv,hold_slack_ns,0.005182
+mpv,hold_slack_ns,0.002116
 mpv,max_delays_ns,1.7708
 mpv,node_interval_ratio,1.0259
 mpv,period_ns,0.9375
-mpv,power_mw,108.497
-mpv,setup_slack_ns,0.011672
+mpv,power_mw,108.483
+mpv,setup_slack_ns,0.012487
 mpv,synth_cells,49327
 mpv,timed_endpoints,39682
-mpv,wire_length_um,1.05106e+06
+mpv,wire_length_um,1.05066e+06
