@@ -380,8 +380,10 @@ A run name is a run of the testbench ``mpv_tb``.
        clock leaf buffers in BUFx6f, which also cut the hold buffers
        after the tree from 3,773 to 726, and XOR gates with over 150 ps
        of slack in xp5, 17,020 of 19,537 (runs S11.2 and S11.3). At the
-       tree stage the estimate fell from 104.95 to 100.34 mW; the routed
-       figure is in runs/017.
+       tree stage the estimate fell from 104.95 to 100.34 mW, and the
+       routed build read 103.49 mW against 108.48 (run S11.4), but its
+       ECO rounds left setup at -63.5 ps in the ingress, so the goal
+       stays pending with release 1.2's 108.48 mW.
      - signoff goals check (power_mw), pending with the figure of S8.1.
    * - R34
      - Run records spoke of a placement milestone, and the view script

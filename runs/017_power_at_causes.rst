@@ -307,3 +307,42 @@ session (flow/eco_reroute.sh), which converged to no marker::
     route: 114 nets left for a new session's route
     [INFO DRT-0199]   Number of violations = 0.
     route: 0 router violations after the ECO route
+
+The ECO rounds did not close the build's setup. Round 1 left -58.2 ps on
+16 endpoints and round 2 -63.5 ps on 9, all in the ingress: the worst
+path (u_ingress.depth[2] to u_ingress.fail_status[0]) starts behind a
+chain of three wire buffers, crosses a 34 fF net with a 150 ps edge,
+and its capture clock arrives 71 ps before its launch clock (275.3
+against 346.6 ps), where each round's repair, estimated on its placement,
+read it met (+10.3 ps). FF hold was met in every round (+5.0 and +5.3 ps).
+Rounds 3 on were still running when the session's results were recorded,
+and the build's end is not recorded here.
+
+Its routed power was read from round 2's database: finish.tcl of commit
+0bda4d1 on it (setup -63.5 ps on 9 endpoints, FF hold +5.3 ps) and
+``signoff run signoff/mpv.toml --only power``::
+
+    figures: power_mw=103.49
+
+against 108.48 mW for S11.1. By group (scripts/power_groups.py,
+runs/excerpts/s11_4_power_by_group.txt)::
+
+    group                       S11.1 cells       mW  S11.4 cells       mW   delta
+    XOR/XNOR gates                    19537    19.73        19537    15.26   -4.47
+    clock tree and gates               1016     9.17         1017     6.94   -2.23
+    hold buffers                       5120     1.61         5719     1.97    0.36
+    registers                          9150    20.04         9150    20.12    0.08
+    wire/slew buffers                  4526     7.91         5321     8.80    0.89
+    other logic, ties, fill          574827     7.92       590242     8.31    0.38
+    total of the rows                          72.48                 67.49   -4.99
+
+The two fixes saved 6.7 mW where they act (XOR gates 4.5, clock 2.2), and
+the repairs that the weaker route called for gave 1.6 mW of it back (795
+more wire and slew buffers, 599 more hold buffers after the routed ECO,
+though the tree stage had left 3,197 fewer). The result, 103.49 mW, is
+still 8.5 mW over the 95 mW goal, and the build does not meet setup, so
+the fixes are not in a release. What the next attempt needs: a threshold
+for the XOR sizes taken on global-route parasitics, or the sizes left to
+the global-route stage's repair, so that the ring's inter-stage nets are
+weighed with their routed load; and a look at the tree's skew between the
+ingress registers, which the BUFx6f leaves changed.
