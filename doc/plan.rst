@@ -648,12 +648,17 @@ W = 287.28 um, the uniform formula allows P = 8 V W dV s / (R H), which is
 2.40 mW for each percent of M7 tracks, or 59.9 mW at the 25% cap. The
 workload's own load, placed as built, sits a little nearer mid-height than
 a uniform one, and the best pitch per column at 25% allows about 55 mW.
-With gated SRAM clocks the workload draws 108.0 mW (42.1 mW in the SRAMs)
-and drops 6.28% on VDD and 6.19% on VSS at the middle of the ring (run
-S5.5), with M7 at 23.15% of its tracks. With edge feeds and the 25% cap, 3%
-therefore needs about half the power, about half of the M7 tracks, or feeds
-inside the die, which need a layer above M7. IR stays open in the pending
-list, with the three attempts recorded in the runs.
+With gated SRAM clocks the workload draws 108.5 mW (42.1 mW in the SRAMs)
+and drops 6.26% on VDD and 6.17% on VSS at the ring's west edge (release
+1.2, run S11.1), with M7 at 23.15% of its tracks. The three M7 pairs that
+the cap still leaves, put over the ring, read about a tenth less drop on
+the placed design (run S11.7), and the two power fixes measured after the
+release (clock leaves and XOR sizes, 103.49 mW, run S11.4) would scale the
+drop to about 6.0%, an estimate by the power ratio that no drop run has
+read. With edge feeds and the 25% cap, 3% therefore needs about 52 mW at
+this grid, about half the power, or feeds inside the die, which need a
+layer above M7. IR stays open in the pending list, with the four attempts
+recorded in the runs.
 
 The grid script (``flow/pdn.tcl``) sets the M7 pitch column by column, densest
 over the index queues, dense over the other macros and sparsest over logic.
