@@ -114,12 +114,20 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Leaf buffer of the register trees; the trunk is BUFx12 (flow/cts.tcl)
-export CTS_LEAF_BUFFER        ?= BUFx6f_ASAP7_75t_L
+# Leaf buffer of the register trees; the trunk is BUFx12 (flow/cts.tcl).
+# BUFx6f saved 2.2 mW of clock power on the routed design (run S11.4), but
+# that build, with the XOR sizes below, left setup at -63.5 ps in the
+# ingress, where the capture clock came 71 ps early; the release's BUFx12
+# stays until a build with BUFx6f closes.
+export CTS_LEAF_BUFFER        ?= BUFx12_ASAP7_75t_L
 
 # XOR gates with more slack than this after the tree take the xp5 size
-# (flow/post_cts.tcl)
-export XOR_DOWNSIZE_SLACK_PS  ?= 150
+# (flow/post_cts.tcl); empty leaves every size. 150 saved 4.5 mW on the
+# routed design, but the ring's routed inter-stage nets took the slack
+# that the placement estimate showed (-238.8 ps on 399 endpoints after
+# detailed route, run S11.4), so it is off until the threshold is taken on
+# routed parasitics.
+export XOR_DOWNSIZE_SLACK_PS  ?=
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -22,8 +22,8 @@ report_stage_slack 5_2_before
 
 # The tree builder sizes for 60 ps at its own estimate, and a few nets come
 # out slower at the typical corner (the clk_noc leaf buffers' inputs, behind
-# the repeaters of the trunk that spans the die). Their drivers are taken
-# one size up: x6f to x8, x12 to x16f, x16f to x24.
+# the repeaters of the trunk that spans the die). Their drivers are taken up
+# to x16, or x24 if already there.
 set upsized 0
 foreach {slew name} [clock_slews] {
   if {$slew <= 55.0 || [string first / $name] < 0} {
@@ -42,7 +42,7 @@ foreach {slew name} [clock_slews] {
   set master [[$driver getMaster] getName]
   set bigger ""
   if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
-    set bigger [dict get {2 BUFx4f 3 BUFx4f 4 BUFx6f 6 BUFx8 8 BUFx12 10 BUFx12 12 BUFx16f 16 BUFx24 24 BUFx24} $drive]_ASAP7_75t_$flavour
+    set bigger [expr {$drive < 16 ? "BUFx16f_ASAP7_75t_$flavour" : "BUFx24_ASAP7_75t_$flavour"}]
   } elseif {$master eq "ICGx4_ASAP7_75t_L"} {
     set bigger ICGx8DC_ASAP7_75t_L
   }
@@ -130,10 +130,14 @@ proc downsize_xor_gates {threshold} {
   return [list [dict size $swapped] $reverted]
 }
 
-lassign [downsize_xor_gates $::env(XOR_DOWNSIZE_SLACK_PS)] downsized reverted
-estimate_parasitics -placement
-puts "xor: $downsized XOR gates with over $::env(XOR_DOWNSIZE_SLACK_PS) ps of slack taken to xp5, $reverted kept at x2 for slew or capacitance"
-report_stage_slack 5_2_xor
+if {$::env(XOR_DOWNSIZE_SLACK_PS) ne ""} {
+  lassign [downsize_xor_gates $::env(XOR_DOWNSIZE_SLACK_PS)] downsized reverted
+  estimate_parasitics -placement
+  puts "xor: $downsized XOR gates with over $::env(XOR_DOWNSIZE_SLACK_PS) ps of slack taken to xp5, $reverted kept at x2 for slew or capacitance"
+  report_stage_slack 5_2_xor
+} else {
+  puts "xor: XOR gates keep their sizes (XOR_DOWNSIZE_SLACK_PS empty)"
+}
 
 # ----------------------------------------------------------------------------
 # Repair
