@@ -376,7 +376,8 @@ A run name is a run of the testbench ``mpv_tb``.
        logic 27.1, clock tree 9.2, wire and slew buffers 7.4 (4,286
        cells), hold buffers 2.3, port buffers 0.5; signal wire takes
        20.7 of the 32.1 mW of switching power, and leakage outside the
-       SRAMs is 0.08 mW. Two fixes are in the flow (commit ccf5359):
+       SRAMs is 0.08 mW. Two fixes were built (commit ccf5359; settings,
+       off by default since commit df2eb5f):
        clock leaf buffers in BUFx6f, which also cut the hold buffers
        after the tree from 3,773 to 726, and XOR gates with over 150 ps
        of slack in xp5, 17,020 of 19,537 (runs S11.2 and S11.3). At the

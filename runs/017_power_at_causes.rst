@@ -346,3 +346,9 @@ for the XOR sizes taken on global-route parasitics, or the sizes left to
 the global-route stage's repair, so that the ring's inter-stage nets are
 weighed with their routed load; and a look at the tree's skew between the
 ingress registers, which the BUFx6f leaves changed.
+
+Commit df2eb5f sets the flow's defaults back to release 1.2's tree
+(CTS_LEAF_BUFFER BUFx12, XOR_DOWNSIZE_SLACK_PS empty) and keeps both fixes
+as settings. On S11.1's placement its tree stage repeats S11.1's slack,
+clock and hold-buffer lines exactly (3,773 hold buffers, setup +11.6 ps,
+FF hold +3.7 ps).

@@ -32,7 +32,8 @@ slew, capacitance and fanout are met at every corner in both modes, and
 lock, bench, gatesim, coverage, mutants, equivalence, structure, crossings,
 routing (no marker), LVS, DRC, grid, power, macros and the constraint
 checks pass. Every own check passes. `signoff run --release` on the same
-build is run S11.8 (doc/release.rst). The release record is
+build fails only on those two items (run S11.8: 27 passed; failed: ir,
+goals). The release record is
 doc/release.rst, and the integration notes for the chip team are
 doc/integration.rst.
 
@@ -64,7 +65,11 @@ machine's memory ran out in its first ECO route (run S11.4), read 103.49 mW
 at the workload on its second ECO round (XOR gates -4.5 mW, clock tree
 -2.2 mW, more repair buffers +1.6 mW), but its ECO rounds left setup at
 -63.5 ps on 9 ingress endpoints, so the fixes are not in a release
-(runs/017, section 9).
+(runs/017, section 9). Commit df2eb5f sets the flow's defaults back to
+release 1.2's tree (BUFx12 leaves, no XOR downsizing; its tree stage
+repeats S11.1's exactly) and keeps the two fixes as settings,
+`CTS_LEAF_BUFFER` and `XOR_DOWNSIZE_SLACK_PS` in flow/config.mk. No clean
+build of main after release 1.2 was made.
 A fourth grid attempt (ring pitch 3.3 um, run S11.7) cut the estimated
 drop by a tenth but routed with more markers, and is not in the flow.
 
