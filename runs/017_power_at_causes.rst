@@ -315,7 +315,8 @@ chain of three wire buffers, crosses a 34 fF net with a 150 ps edge,
 and its capture clock arrives 71 ps before its launch clock (275.3
 against 346.6 ps), where each round's repair, estimated on its placement,
 read it met (+10.3 ps). FF hold was met in every round (+5.0 and +5.3 ps).
-Rounds 3 on were still running when the session's results were recorded,
+Round 3 (24 cells and 69 nets changed) left -5.3 ps on 2 endpoints of the
+same path. Round 4 was running when the session's results were recorded,
 and the build's end is not recorded here.
 
 Its routed power was read from round 2's database: finish.tcl of commit
