@@ -383,7 +383,7 @@ A run name is a run of the testbench ``mpv_tb``.
        of slack in xp5, 17,020 of 19,537 (runs S11.2 and S11.3). At the
        tree stage the estimate fell from 104.95 to 100.34 mW, and the
        routed build read 103.49 mW against 108.48 (run S11.4), but its
-       ECO rounds left setup at -63.5 ps in the ingress, so the goal
+       five ECO rounds left setup at -5.3 ps in the ingress, so the goal
        stays pending with release 1.2's 108.48 mW.
      - signoff goals check (power_mw), pending with the figure of S8.1.
    * - R34

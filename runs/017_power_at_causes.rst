@@ -316,8 +316,14 @@ and its capture clock arrives 71 ps before its launch clock (275.3
 against 346.6 ps), where each round's repair, estimated on its placement,
 read it met (+10.3 ps). FF hold was met in every round (+5.0 and +5.3 ps).
 Round 3 (24 cells and 69 nets changed) left -5.3 ps on 2 endpoints of the
-same path. Round 4 was running when the session's results were recorded,
-and the build's end is not recorded here.
+same path, round 4 -11.0 ps and round 5 (4 nets changed) -5.3 ps, and the
+flow stopped as it should, with no GDS or view::
+
+    route: extracted timing still missed after 5 ECO rounds
+    make: exit 2
+
+So S11.4 ends as a failed build: the ECO rounds do not close the ingress
+path that the BUFx6f tree's skew left short.
 
 Its routed power was read from round 2's database: finish.tcl of commit
 0bda4d1 on it (setup -63.5 ps on 9 endpoints, FF hold +5.3 ps) and

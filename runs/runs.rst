@@ -106,7 +106,7 @@ S10.4  a89cfb9  signoff    +11.7 (func SS)         0              +5.0    n/a   
 S11.1  d316cf6  signoff    +12.5 (func SS)         0              +2.1    0         0       6.26%      9,542       49,327  017_power_at_causes.rst
 S11.2  ccf5359  cts        +1.8 / +95.7            0              +5.1    n/a       n/a     n/a        n/a         n/a     017_power_at_causes.rst
 S11.3  ccf5359  cts        -10.7 / +95.7           -25.4          +5.1    n/a       n/a     n/a        n/a         n/a     017_power_at_causes.rst
-S11.4  ccf5359  eco        -63.5 (round 2)         -270.5         +5.3    0         0       n/a        n/a         49,327  017_power_at_causes.rst
+S11.4  ccf5359  eco        -5.3 (round 5, fail)    n/a            +5.3    0         0       n/a        n/a         49,327  017_power_at_causes.rst
 S11.5  0bda4d1  eco        +12.5 (gate)            0              +0.7    n/a       0       n/a        n/a         n/a     017_power_at_causes.rst
 S11.6  d316cf6  slew       n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     017_power_at_causes.rst
 S11.7  bc9f2ab  droute     -323.3 / -164.9 (GR)    -47,119        -71.4   0         10,452  4.73% est  n/a         n/a     017_power_at_causes.rst
@@ -261,5 +261,6 @@ S11.8 is ``signoff run --release`` on S11.1's build.
 S11.4 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a clean
 checkout of commit ccf5359, resumed from its ECO stage at commit 0bda4d1
 after its first ECO route was killed for memory; its figures are those of
-the second ECO round's gate, and its power (103.49 mW) is signoff's power
-check alone on that round through the finish stage.
+the fifth and last ECO round's gate (the flow then stopped on the miss),
+and its power (103.49 mW) is signoff's power check alone on the second
+round through the finish stage.

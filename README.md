@@ -63,8 +63,9 @@ session repeated the first route's markers to the marker (run S11.5). A
 clean-checkout build of ccf5359, resumed at 0bda4d1's ECO after the
 machine's memory ran out in its first ECO route (run S11.4), read 103.49 mW
 at the workload on its second ECO round (XOR gates -4.5 mW, clock tree
--2.2 mW, more repair buffers +1.6 mW), but its ECO rounds left setup at
--63.5 ps on 9 ingress endpoints, so the fixes are not in a release
+-2.2 mW, more repair buffers +1.6 mW), but its five ECO rounds left setup
+at -5.3 ps on 2 ingress endpoints and the flow stopped, so the fixes are
+not in a release
 (runs/017, section 9). Commit df2eb5f sets the flow's defaults back to
 release 1.2's tree (BUFx12 leaves, no XOR downsizing; its tree stage
 repeats S11.1's exactly) and keeps the two fixes as settings,
@@ -107,7 +108,7 @@ checkout of commit d316cf6, release 1.2; S8.1 is release 1.1.
 | Routing | clean | no router marker (signoff's own router check) | S11.1 | met |
 | DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S11.1 | met on the sampled windows |
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | S11.1 | met |
-| Workload power | at most 95 mW (own goal) | 108.48 mW at TT; split by cause in runs/016; 103.49 mW with the two fixes after the release, on a build that misses setup by 63.5 ps (runs/017) | S11.1; S11.4 | open |
+| Workload power | at most 95 mW (own goal) | 108.48 mW at TT; split by cause in runs/016; 103.49 mW with the two fixes after the release, on a build whose ECO rounds did not close setup (runs/017) | S11.1; S11.4 | open |
 | Static IR drop per rail | at most 3% | 6.26% VDD, 6.17% VSS at 108.5 mW; four attempts recorded (runs/011, runs/017) | S11.1; S11.7 | open |
 | Starting utilization | 46% | 45.95% | S6.4, ccb1d82 | met |
 | Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S11.1 | met |
