@@ -116,9 +116,9 @@ export SYNTH_NETLIST          =  $(BUILD_DIR)/1_synth.v
 
 # Leaf buffer of the register trees; the trunk is BUFx12 (flow/cts.tcl).
 # BUFx6f saved 2.2 mW of clock power on the routed design (run S11.4), but
-# that build, with the XOR sizes below, left setup at -63.5 ps in the
-# ingress, where the capture clock came 71 ps early; the release's BUFx12
-# stays until a build with BUFx6f closes.
+# that build, with the XOR sizes below, left setup at -5.3 ps after five
+# ECO rounds in the ingress, where the capture clock came 71 ps early; the
+# release's BUFx12 stays until a build with BUFx6f closes.
 export CTS_LEAF_BUFFER        ?= BUFx12_ASAP7_75t_L
 
 # XOR gates with more slack than this after the tree take the xp5 size
