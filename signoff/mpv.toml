@@ -130,3 +130,9 @@ workload = "test=workload"
 [[goal]]
 figure = "power_mw"
 max    = 95
+
+# Placed cells without fill, decap or tap, within 15% of the specification's
+# size of about 48,000 cells (the specification's opening paragraph)
+[[goal]]
+figure = "placed_cells"
+max    = 55200
