@@ -85,6 +85,10 @@ export HOLD_BUFFER_CELL       =  BUFx2_ASAP7_75t_L
 # DFFHQx4 has no scan twin, and scan flops and clock gates come later
 export DONT_USE_CELLS         =  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Scan flop sizes that placement and routing repair may choose. With none,
+# 1,259 wire and slew buffers stood behind x1 scan flops (release 1.2).
+export REPAIR_FLOP_CELLS      ?= SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -128,6 +132,12 @@ export CTS_LEAF_BUFFER        ?= BUFx12_ASAP7_75t_L
 # detailed route, run S11.4), so it is off until the threshold is taken on
 # routed parasitics.
 export XOR_DOWNSIZE_SLACK_PS  ?=
+
+# XOR gates with more slack than this on global-route parasitics take the
+# xp5 size ahead of that stage's repair (flow/route_global.tcl); any so
+# sized that then reads under XOR_GR_KEEP_PS goes back to x2
+export XOR_GR_SLACK_PS        ?= 100
+export XOR_GR_KEEP_PS         ?= 40
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -7,7 +7,7 @@ source flow/clock_taps.tcl
 
 load_route_stage 3_4_dpl
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 
 set block        [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_L

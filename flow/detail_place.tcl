@@ -6,7 +6,7 @@ source flow/pnr_setup.tcl
 
 load_stage 3_3_repair
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 
 # Repair can leave a buffer over a tall macro, up to 42 um from a row
 detailed_placement -max_displacement {60 50}

@@ -7,7 +7,7 @@ source flow/route_setup.tcl
 load_route_stage 6_1_groute
 set ::clock_tree_built 1
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -7,7 +7,7 @@ source flow/eco_setup.tcl
 load_route_stage 6_2_droute
 set ::clock_tree_built 1
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 
 set_eco_routing_layers
 write_connectivity $build_dir/6_4_eco_snapshot.txt

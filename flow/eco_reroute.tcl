@@ -15,7 +15,7 @@ load_route_stage 6_4_eco
 set ::clock_tree_built 1
 set ::env(SDC_FUNC) $::env(SDC_SHIFT)
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 set_eco_routing_layers
 connect_supplies
 

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 # both modes alike after the functional repair.
 set ::env(SDC_FUNC) $::env(SDC_SHIFT)
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 set_eco_routing_layers
 
 estimate_parasitics -placement

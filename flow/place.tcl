@@ -8,7 +8,7 @@ load_stage 2_3_pdn
 read_constraints
 check_constraints 3_1_gpl
 
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]

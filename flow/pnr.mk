@@ -12,7 +12,7 @@ PIN_ORDER   = flow/mpv.pins
 # Settings that every stage reads from the environment
 PNR_SETTINGS = $(DESIGN_NAME) $(SITE) $(TAP_CELL) $(TIELO_CELL) $(BUFFER_CELL) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
-               $(DONT_USE_CELLS) $(NUM_THREADS)
+               $(DONT_USE_CELLS) $(REPAIR_FLOP_CELLS) $(NUM_THREADS)
 PNR_VIEWS    = $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST) $(TRACKS_TCL) $(RC_TCL) flow/layer_rc.tcl $(SDC_FUNC)
 
 # Runs one stage script and keeps its log
@@ -85,7 +85,7 @@ $(STAMP_DIR)/3_2_scan.sha: $(STAMP_DIR)/3_1_gpl.sha flow/scan_stitch.tcl FORCE
 $(BUILD_DIR)/3_2_scan.odb: $(STAMP_DIR)/3_2_scan.sha $(BUILD_DIR)/3_1_gpl.odb
 	$(call run_stage,flow/scan_stitch.tcl,3_2_scan)
 
-$(STAMP_DIR)/3_3_repair.sha: $(STAMP_DIR)/3_2_scan.sha flow/repair.tcl FORCE
+$(STAMP_DIR)/3_3_repair.sha: $(STAMP_DIR)/3_2_scan.sha flow/repair.tcl flow/drive_size.tcl FORCE
 	$(call update_stamp)
 
 $(BUILD_DIR)/3_3_repair.odb: $(STAMP_DIR)/3_3_repair.sha $(BUILD_DIR)/3_2_scan.odb

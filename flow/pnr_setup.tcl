@@ -209,6 +209,15 @@ proc set_kit_resistance {} {
   puts "grid: kit resistance in the database, ohms a square: $sheets"
 }
 
+# Synthesis leaves scan flops out, and repair may take a flop up to one of
+# REPAIR_FLOP_CELLS where a long net behind it would otherwise get buffers
+proc set_repair_cells {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$::env(REPAIR_FLOP_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(REPAIR_FLOP_CELLS)]
+  }
+}
+
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -11,7 +11,7 @@ load_route_stage 5_1_cts
 set ::clock_tree_built 1
 read_constraints
 check_constraints 5_2_post_cts
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 estimate_parasitics -placement
 
 report_stage_slack 5_2_before
@@ -66,72 +66,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Synthesis maps the permutation's parity and chi trees to XNOR2x2 and
-# XOR2x2 (16,160 and 3,377 cells, 16.5 and 3.2 mW of run S10.2), and most of
-# them have more than 150 ps of slack at the slow corner once the tree is
-# built. The xp5 size has the same input capacitance and about 40% of the
-# internal energy a toggle at the typical corner. Each such gate with more
-# slack than XOR_DOWNSIZE_SLACK_PS at its output takes the xp5 size, unless
-# its net then misses a slew or capacitance limit, and the setup repair
-# below sizes up again on any path that this leaves short.
-proc downsize_xor_gates {threshold} {
-  set db    [ord::get_db]
-  set block [ord::get_db_block]
-  set sizes [dict create XNOR2x2_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L XOR2x2_ASAP7_75t_L XOR2xp5_ASAP7_75t_L]
-  set names {}
-  foreach inst [get_cells -filter "ref_name =~ X*OR2x2_ASAP7_75t_L"] {
-    set slack [get_property [get_pins [get_full_name $inst]/Y] slack_max]
-    if {$slack ne "INF" && $slack > $threshold} {
-      lappend names [get_full_name $inst]
-    }
-  }
-  set swapped [dict create]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "xor: [llength $names] gates listed, $name not found"
-    }
-    set master [[$inst getMaster] getName]
-    $inst swapMaster [$db findMaster [dict get $sizes $master]]
-    dict set swapped $name $master
-  }
-  estimate_parasitics -placement
-
-  # A gate whose net then misses the slew or capacitance limit, with the
-  # 10% margin of the electrical repair, keeps its x2 size: a buffer there
-  # would cost more than the size saves.
-  set reverted 0
-  set_max_transition 288 [current_design]
-  foreach check {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    set failed [catch {report_check_types $check -violators -corner slow -format end} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-      error "xor: report_check_types $check failed: $message"
-    }
-    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $text] {
-      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm $pin]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach candidate [[$iterm getNet] getITerms] {
-        set name [[$candidate getInst] getName]
-        if {[$candidate isOutputSignal] && [dict exists $swapped $name]} {
-          [$candidate getInst] swapMaster [$db findMaster [dict get $swapped $name]]
-          dict unset swapped $name
-          incr reverted
-        }
-      }
-    }
-  }
-  set_max_transition 320 [current_design]
-  return [list [dict size $swapped] $reverted]
-}
+# XOR2x2. Off by default: on the placement estimate the ring's hops read
+# about 90 ps better than routed (run S11.4), so the flow takes the sizes on
+# global-route parasitics instead (flow/route_global.tcl).
+source flow/xor_size.tcl
 
 if {$::env(XOR_DOWNSIZE_SLACK_PS) ne ""} {
-  lassign [downsize_xor_gates $::env(XOR_DOWNSIZE_SLACK_PS)] downsized reverted
+  lassign [downsize_xor_gates $::env(XOR_DOWNSIZE_SLACK_PS) "" -placement] downsized reverted
   estimate_parasitics -placement
   puts "xor: $downsized XOR gates with over $::env(XOR_DOWNSIZE_SLACK_PS) ps of slack taken to xp5, $reverted kept at x2 for slew or capacitance"
   report_stage_slack 5_2_xor

@@ -6,7 +6,7 @@ source flow/pnr_setup.tcl
 
 load_stage 3_2_scan
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -34,6 +34,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 unset_case_analysis [get_ports {test_mode scan_en}]
+source flow/drive_size.tcl
+lassign [size_drivers_for_slew 288] nets sized missed unmatched
+estimate_parasitics -placement
+puts "repair: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
@@ -53,7 +57,7 @@ estimate_parasitics -placement
 report_clock_slack 3_3_repair.lvt
 
 unset_dont_use $slvt_cells
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 repair_timing -setup -repair_tns 100 -max_utilization 70
 estimate_parasitics -placement
 report_clock_slack 3_3_repair

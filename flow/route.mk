@@ -33,7 +33,7 @@ $(STAMP_DIR)/5_1_cts.sha: $(STAMP_DIR)/3_4_dpl.sha flow/cts.tcl flow/clock_taps.
 $(BUILD_DIR)/5_1_cts.odb: $(STAMP_DIR)/5_1_cts.sha $(BUILD_DIR)/3_4_dpl.odb
 	$(call run_route_stage,flow/cts.tcl,5_1_cts)
 
-$(STAMP_DIR)/5_2_post_cts.sha: $(STAMP_DIR)/5_1_cts.sha flow/post_cts.tcl flow/scan_order.tcl FORCE
+$(STAMP_DIR)/5_2_post_cts.sha: $(STAMP_DIR)/5_1_cts.sha flow/post_cts.tcl flow/scan_order.tcl flow/xor_size.tcl FORCE
 	$(call update_stamp,$(XOR_DOWNSIZE_SLACK_PS))
 
 $(BUILD_DIR)/5_2_post_cts.odb: $(STAMP_DIR)/5_2_post_cts.sha $(BUILD_DIR)/5_1_cts.odb
@@ -43,8 +43,8 @@ $(BUILD_DIR)/5_2_post_cts.odb: $(STAMP_DIR)/5_2_post_cts.sha $(BUILD_DIR)/5_1_ct
 # Routing
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/6_1_groute.sha: $(STAMP_DIR)/5_2_post_cts.sha flow/route_global.tcl FORCE
-	$(call update_stamp,$(GROUTE_ITERATIONS) $(GROUTE_SETUP_MARGIN))
+$(STAMP_DIR)/6_1_groute.sha: $(STAMP_DIR)/5_2_post_cts.sha flow/route_global.tcl flow/xor_size.tcl flow/drive_size.tcl FORCE
+	$(call update_stamp,$(GROUTE_ITERATIONS) $(GROUTE_SETUP_MARGIN) $(XOR_GR_SLACK_PS) $(XOR_GR_KEEP_PS))
 
 $(BUILD_DIR)/6_1_groute.odb: $(STAMP_DIR)/6_1_groute.sha $(BUILD_DIR)/5_2_post_cts.odb
 	$(call run_route_stage,flow/route_global.tcl,6_1_groute)

@@ -7,7 +7,7 @@ source flow/route_setup.tcl
 load_route_stage 5_2_post_cts
 set ::clock_tree_built 1
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+set_repair_cells
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -42,6 +42,26 @@ estimate_parasitics -global_routing
 report_stage_slack 6_1_before
 
 # ----------------------------------------------------------------------------
+# XOR sizes on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# XOR gates with slack to spare take the xp5 size (flow/xor_size.tcl) before
+# the repair, which sizes up again where a path falls under its margin. The
+# placement estimate read the ring's hops about 90 ps better than the route
+# (run S11.4), and the design reads -521.5 ps here where placement read
+# +11.6 ps (run S11.1). The wires keep their parasitics, since a new
+# estimate inside the incremental route stops repair_design (EST-0104), and
+# the route of the whole design after hold repair takes in the new pins.
+source flow/xor_size.tcl
+if {$::env(XOR_GR_SLACK_PS) ne ""} {
+  lassign [downsize_xor_gates $::env(XOR_GR_SLACK_PS) $::env(XOR_GR_KEEP_PS) ""] downsized reverted
+  puts "xor: $downsized XOR gates with over $::env(XOR_GR_SLACK_PS) ps of slack on global-route parasitics taken to xp5, $reverted kept at x2 for slew or capacitance"
+  report_stage_slack 6_1_xor
+} else {
+  puts "xor: XOR gates keep their sizes (XOR_GR_SLACK_PS empty)"
+}
+
+# ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
@@ -52,6 +72,11 @@ report_stage_slack 6_1_before
 # endpoints and resized 162 cells (run S9.1).
 # Buffers that repair_design puts on nets across a macro can stand 30 um
 # from the nearest row, beyond the legalizer's default reach (DPL-0036).
+# Drivers are sized up first (flow/drive_size.tcl), and repair_design
+# buffers what sizing leaves.
+source flow/drive_size.tcl
+lassign [size_drivers_for_slew 288] nets sized missed unmatched
+puts "route: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
