@@ -49,12 +49,15 @@ report_stage_slack 6_1_before
 # the repair, which sizes up again where a path falls under its margin. The
 # placement estimate read the ring's hops about 90 ps better than the route
 # (run S11.4), and the design reads -521.5 ps here where placement read
-# +11.6 ps (run S11.1). The wires keep their parasitics, since a new
-# estimate inside the incremental route stops repair_design (EST-0104), and
-# the route of the whole design after hold repair takes in the new pins.
+# +11.6 ps (run S11.1). A changed cell's nets lose their parasitics, so the
+# wires are estimated again from this route after each change. That is done
+# before the incremental route starts, because an estimate inside it stops
+# repair_design (EST-0104), and the route of the whole design after hold
+# repair takes in the new pins.
 source flow/xor_size.tcl
 if {$::env(XOR_GR_SLACK_PS) ne ""} {
-  lassign [downsize_xor_gates $::env(XOR_GR_SLACK_PS) $::env(XOR_GR_KEEP_PS) ""] downsized reverted
+  lassign [downsize_xor_gates $::env(XOR_GR_SLACK_PS) $::env(XOR_GR_KEEP_PS) -global_routing] downsized reverted
+  estimate_parasitics -global_routing
   puts "xor: $downsized XOR gates with over $::env(XOR_GR_SLACK_PS) ps of slack on global-route parasitics taken to xp5, $reverted kept at x2 for slew or capacitance"
   report_stage_slack 6_1_xor
 } else {
@@ -75,7 +78,8 @@ if {$::env(XOR_GR_SLACK_PS) ne ""} {
 # Drivers are sized up first (flow/drive_size.tcl), and repair_design
 # buffers what sizing leaves.
 source flow/drive_size.tcl
-lassign [size_drivers_for_slew 288] nets sized missed unmatched
+lassign [size_drivers_for_slew 288 ratio] nets sized missed unmatched
+estimate_parasitics -global_routing
 puts "route: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10

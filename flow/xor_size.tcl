@@ -6,9 +6,9 @@
 # XOR2x2 (16,160 and 3,377 cells, 16.5 and 3.2 mW of run S10.2). The xp5
 # size has the same input capacitance and about 40% of the internal energy a
 # toggle at the typical corner. Each gate with more than $threshold ps of
-# slack at its output takes the xp5 size. With $parasitics set (-placement)
-# the wires are estimated again after each change; with it empty the nets
-# keep the parasitics that they have, as a session of global route needs.
+# slack at its output takes the xp5 size, and the wires are estimated again
+# ($parasitics, -placement or -global_routing) after each change, since a
+# changed cell's nets lose their parasitics.
 #
 # A path through several such gates loses the delay of each, so with $keep
 # set, every gate so sized whose output then reads less than $keep ps goes
@@ -38,9 +38,7 @@ proc downsize_xor_gates {threshold keep parasitics} {
     $inst swapMaster [$db findMaster [dict get $sizes $master]]
     dict set swapped $name $master
   }
-  if {$parasitics ne ""} {
-    estimate_parasitics $parasitics
-  }
+  estimate_parasitics $parasitics
 
   # Slack: gates whose output fell under $keep go back, pass by pass
   set slack_reverted 0
@@ -62,9 +60,7 @@ proc downsize_xor_gates {threshold keep parasitics} {
         dict unset swapped $name
         incr slack_reverted
       }
-      if {$parasitics ne ""} {
-        estimate_parasitics $parasitics
-      }
+      estimate_parasitics $parasitics
     }
     if {[llength $back] != 0} {
       error "xor: gates still under $keep ps after six passes"
