@@ -50,10 +50,7 @@ report_stage_slack 6_1_before
 # placement estimate read the ring's hops about 90 ps better than the route
 # (run S11.4), and the design reads -521.5 ps here where placement read
 # +11.6 ps (run S11.1). A changed cell's nets lose their parasitics, so the
-# wires are estimated again from this route after each change. That is done
-# before the incremental route starts, because an estimate inside it stops
-# repair_design (EST-0104), and the route of the whole design after hold
-# repair takes in the new pins.
+# wires are estimated again from this route after each change.
 source flow/xor_size.tcl
 if {$::env(XOR_GR_SLACK_PS) ne ""} {
   lassign [downsize_xor_gates $::env(XOR_GR_SLACK_PS) $::env(XOR_GR_KEEP_PS) -global_routing] downsized reverted
@@ -63,6 +60,27 @@ if {$::env(XOR_GR_SLACK_PS) ne ""} {
 } else {
   puts "xor: XOR gates keep their sizes (XOR_GR_SLACK_PS empty)"
 }
+
+# ----------------------------------------------------------------------------
+# Drivers of long nets
+# ----------------------------------------------------------------------------
+
+# Drivers of nets over the slew limit are sized up (flow/drive_size.tcl),
+# so that repair_design buffers only what sizing leaves. The design is then
+# routed again whole: changed by a script rather than by the resizer, its
+# nets stopped repair_design inside the incremental route with EST-0104,
+# whether or not the wires were estimated again first.
+source flow/drive_size.tcl
+lassign [size_drivers_for_slew 288 ratio] nets sized missed unmatched
+puts "route: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
+detailed_placement -max_displacement {100 100}
+global_route \
+  -congestion_report_file $report_dir/6_1_congestion.rpt \
+  -congestion_iterations  $::env(GROUTE_ITERATIONS) \
+  -allow_congestion \
+  -verbose
+estimate_parasitics -global_routing
+report_stage_slack 6_1_sized
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -75,12 +93,6 @@ if {$::env(XOR_GR_SLACK_PS) ne ""} {
 # endpoints and resized 162 cells (run S9.1).
 # Buffers that repair_design puts on nets across a macro can stand 30 um
 # from the nearest row, beyond the legalizer's default reach (DPL-0036).
-# Drivers are sized up first (flow/drive_size.tcl), and repair_design
-# buffers what sizing leaves.
-source flow/drive_size.tcl
-lassign [size_drivers_for_slew 288 ratio] nets sized missed unmatched
-estimate_parasitics -global_routing
-puts "route: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
