@@ -36,7 +36,7 @@ proc drive_sizes {master} {
   return [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}]
 }
 
-proc size_drivers_for_slew {slew_limit mode} {
+proc size_drivers_for_slew {slew_limit} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set_max_transition $slew_limit [current_design]
@@ -83,76 +83,31 @@ proc size_drivers_for_slew {slew_limit mode} {
   set sized     0
   set missed    0
   set unmatched 0
-  if {$mode eq "ratio"} {
-    # Every net's worst slew is read before any driver changes
-    set targets [dict create]
-    dict for {name entry} $drivers {
-      lassign $entry inst net_name
-      set net [get_nets -quiet $net_name]
-      if {$net eq ""} {
-        incr unmatched
-        continue
-      }
-      set worst 0.0
-      foreach pin [get_pins -of_objects $net] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $worst} {
-          set worst $slew
-        }
-      }
-      set master [[$inst getMaster] getName]
-      set need   [expr {[drive_strength $master] * 1.1 * $worst / $slew_limit}]
-      set choice ""
-      foreach size [drive_sizes $master] {
-        set choice $size
-        if {[drive_strength $size] >= $need} {
-          break
-        }
-      }
-      if {$choice eq ""} {
-        incr missed
-      } else {
-        dict set targets $name [list $inst $choice]
+  dict for {name entry} $drivers {
+    lassign $entry inst net_name
+    set master [[$inst getMaster] getName]
+    set net    [get_nets -quiet $net_name]
+    if {$net eq ""} {
+      incr unmatched
+      continue
+    }
+    set fixed 0
+    foreach size [drive_sizes $master] {
+      $inst swapMaster [$db findMaster $size]
+      if {[slew_within $net $slew_limit]} {
+        set fixed 1
+        break
       }
     }
-    dict for {name entry} $targets {
-      lassign $entry inst choice
-      $inst swapMaster [$db findMaster $choice]
+    if {$fixed} {
       incr sized
-    }
-  } else {
-    dict for {name entry} $drivers {
-      lassign $entry inst net_name
-      set master [[$inst getMaster] getName]
-      set net    [get_nets -quiet $net_name]
-      if {$net eq ""} {
-        incr unmatched
-        continue
-      }
-      set fixed 0
-      foreach size [drive_sizes $master] {
-        $inst swapMaster [$db findMaster $size]
-        if {[slew_within $net $slew_limit]} {
-          set fixed 1
-          break
-        }
-      }
-      if {$fixed} {
-        incr sized
-      } else {
-        $inst swapMaster [$db findMaster $master]
-        incr missed
-      }
+    } else {
+      $inst swapMaster [$db findMaster $master]
+      incr missed
     }
   }
   set_max_transition 320 [current_design]
   return [list [dict size $drivers] $sized $missed $unmatched]
-}
-
-# Drive of a cell from its name: x1p5 is 1.5
-proc drive_strength {master} {
-  regexp {x(\d+)(?:p(\d+))?f?_ASAP7} $master -> whole fraction
-  return [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
 }
 
 # Slew of every pin of a net within the limit. A larger size also has the

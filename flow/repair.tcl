@@ -35,7 +35,7 @@ estimate_parasitics -placement
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 source flow/drive_size.tcl
-lassign [size_drivers_for_slew 288 trial] nets sized missed unmatched
+lassign [size_drivers_for_slew 288] nets sized missed unmatched
 estimate_parasitics -placement
 puts "repair: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
 repair_design -slew_margin 10 -cap_margin 10

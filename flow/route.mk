@@ -43,7 +43,7 @@ $(BUILD_DIR)/5_2_post_cts.odb: $(STAMP_DIR)/5_2_post_cts.sha $(BUILD_DIR)/5_1_ct
 # Routing
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/6_1_groute.sha: $(STAMP_DIR)/5_2_post_cts.sha flow/route_global.tcl flow/xor_size.tcl flow/drive_size.tcl FORCE
+$(STAMP_DIR)/6_1_groute.sha: $(STAMP_DIR)/5_2_post_cts.sha flow/route_global.tcl flow/xor_size.tcl FORCE
 	$(call update_stamp,$(GROUTE_ITERATIONS) $(GROUTE_SETUP_MARGIN) $(XOR_GR_SLACK_PS) $(XOR_GR_KEEP_PS))
 
 $(BUILD_DIR)/6_1_groute.odb: $(STAMP_DIR)/6_1_groute.sha $(BUILD_DIR)/5_2_post_cts.odb

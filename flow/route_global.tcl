@@ -42,47 +42,6 @@ estimate_parasitics -global_routing
 report_stage_slack 6_1_before
 
 # ----------------------------------------------------------------------------
-# XOR sizes on global-route parasitics
-# ----------------------------------------------------------------------------
-
-# XOR gates with slack to spare take the xp5 size (flow/xor_size.tcl) before
-# the repair, which sizes up again where a path falls under its margin. The
-# placement estimate read the ring's hops about 90 ps better than the route
-# (run S11.4), and the design reads -521.5 ps here where placement read
-# +11.6 ps (run S11.1). A changed cell's nets lose their parasitics, so the
-# wires are estimated again from this route after each change.
-source flow/xor_size.tcl
-if {$::env(XOR_GR_SLACK_PS) ne ""} {
-  lassign [downsize_xor_gates $::env(XOR_GR_SLACK_PS) $::env(XOR_GR_KEEP_PS) -global_routing] downsized reverted
-  estimate_parasitics -global_routing
-  puts "xor: $downsized XOR gates with over $::env(XOR_GR_SLACK_PS) ps of slack on global-route parasitics taken to xp5, $reverted kept at x2 for slew or capacitance"
-  report_stage_slack 6_1_xor
-} else {
-  puts "xor: XOR gates keep their sizes (XOR_GR_SLACK_PS empty)"
-}
-
-# ----------------------------------------------------------------------------
-# Drivers of long nets
-# ----------------------------------------------------------------------------
-
-# Drivers of nets over the slew limit are sized up (flow/drive_size.tcl),
-# so that repair_design buffers only what sizing leaves. The design is then
-# routed again whole: changed by a script rather than by the resizer, its
-# nets stopped repair_design inside the incremental route with EST-0104,
-# whether or not the wires were estimated again first.
-source flow/drive_size.tcl
-lassign [size_drivers_for_slew 288 ratio] nets sized missed unmatched
-puts "route: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
-detailed_placement -max_displacement {100 100}
-global_route \
-  -congestion_report_file $report_dir/6_1_congestion.rpt \
-  -congestion_iterations  $::env(GROUTE_ITERATIONS) \
-  -allow_congestion \
-  -verbose
-estimate_parasitics -global_routing
-report_stage_slack 6_1_sized
-
-# ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
@@ -114,5 +73,27 @@ global_route \
   -verbose
 estimate_parasitics -global_routing
 report_stage_slack 6_1_groute
+
+# ----------------------------------------------------------------------------
+# XOR sizes on the final global route
+# ----------------------------------------------------------------------------
+
+# XOR gates with slack to spare take the xp5 size (flow/xor_size.tcl). The
+# placement estimate read the ring's hops about 90 ps better than the route
+# (run S11.4), so the slack is taken here, on the route that the detailed
+# router follows, and any gate so sized that then reads under
+# XOR_GR_KEEP_PS goes back. Cell changes made by a script stopped
+# repair_design inside the incremental route with EST-0104, so this comes
+# after the repairs. The xp5 cells are narrower and keep their places; their
+# pins stay within the route's guides.
+source flow/xor_size.tcl
+if {$::env(XOR_GR_SLACK_PS) ne ""} {
+  lassign [downsize_xor_gates $::env(XOR_GR_SLACK_PS) $::env(XOR_GR_KEEP_PS) -global_routing] downsized reverted
+  puts "xor: $downsized XOR gates with over $::env(XOR_GR_SLACK_PS) ps of slack on global-route parasitics taken to xp5, $reverted kept at x2 for slew or capacitance"
+  check_placement
+  report_stage_slack 6_1_xor
+} else {
+  puts "xor: XOR gates keep their sizes (XOR_GR_SLACK_PS empty)"
+}
 save_stage 6_1_groute
 
