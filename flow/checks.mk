@@ -2,7 +2,7 @@
 # checks.mk  Reset, latency and scan shift checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-reset check-reset-netlist check-latency check-scan check-assertions check-formal
+.PHONY: check-reset check-reset-netlist check-latency check-scan check-assertions check-formal check-formal-small
 
 CHECK_DIR     = build/checks
 KIT_VERILOG   = $(PLATFORM_DIR)/verilog/stdcell
@@ -83,3 +83,8 @@ check-assertions:
 # decided within the script's 30-minute limit, so the target fails (run S9.5).
 check-formal:
 	tests/formal/pair_job/run.sh $(CHECK_DIR)/formal
+
+# The same property with 16-entry index queues and 5-bit indices, which
+# decides in a few minutes; it does not prove the full-size design
+check-formal-small:
+	tests/formal/pair_job_small/run.sh $(CHECK_DIR)/formal_small
