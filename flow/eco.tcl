@@ -55,8 +55,10 @@ read_spef $build_dir/6_4_eco_input.spef
 # Repair
 # ----------------------------------------------------------------------------
 
+# Buffer removal is left out: in the second round of run S12.1 it crashed
+# the resizer (signal 11 in Resizer::stitchTrees under UnbufferMove).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 report_stage_slack 6_4_repaired
 legalize_changed_cells place_before
