@@ -85,9 +85,19 @@ export HOLD_BUFFER_CELL       =  BUFx2_ASAP7_75t_L
 # DFFHQx4 has no scan twin, and scan flops and clock gates come later
 export DONT_USE_CELLS         =  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Scan flop sizes that placement and routing repair may choose. With none,
-# 1,259 wire and slew buffers stood behind x1 scan flops (release 1.2).
-export REPAIR_FLOP_CELLS      ?= SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
+# Scan flop sizes that placement and routing repair may choose; empty keeps
+# every scan flop at the size that scan insertion gives. With none, 1,259
+# wire and slew buffers stood behind x1 scan flops (release 1.2, run S11.1).
+# SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L with driver
+# sizing took placement repair from 3,409 to 1,276 buffers (run S12.3), but
+# no build with them has closed (runs S12.4, S12.6): off.
+export REPAIR_FLOP_CELLS      ?=
+
+# Ahead of placement repair, the driver of each net over this slew (ps)
+# tries its larger sizes (flow/drive_size.tcl); empty leaves every driver.
+# 288 sized 676 of 1,094 drivers (run S12.3) and cost 1.3 mW of clock-tree
+# stage power estimate (run S12.4); off until a build with it closes.
+export DRIVE_SIZE_SLEW_PS     ?=
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -134,9 +144,11 @@ export CTS_LEAF_BUFFER        ?= BUFx12_ASAP7_75t_L
 export XOR_DOWNSIZE_SLACK_PS  ?=
 
 # XOR gates with more slack than this on global-route parasitics take the
-# xp5 size ahead of that stage's repair (flow/route_global.tcl); any so
-# sized that then reads under XOR_GR_KEEP_PS goes back to x2
-export XOR_GR_SLACK_PS        ?= 100
+# xp5 size at the end of that stage (flow/route_global.tcl); any so sized
+# that then reads under XOR_GR_KEEP_PS goes back to x2. Empty leaves every
+# size. 100 sized 14,271 gates with setup unchanged at global route (run
+# S12.6), but that build's ECO rounds did not close setup: off.
+export XOR_GR_SLACK_PS        ?=
 export XOR_GR_KEEP_PS         ?= 40
 
 # ----------------------------------------------------------------------------

@@ -86,7 +86,7 @@ $(BUILD_DIR)/3_2_scan.odb: $(STAMP_DIR)/3_2_scan.sha $(BUILD_DIR)/3_1_gpl.odb
 	$(call run_stage,flow/scan_stitch.tcl,3_2_scan)
 
 $(STAMP_DIR)/3_3_repair.sha: $(STAMP_DIR)/3_2_scan.sha flow/repair.tcl flow/drive_size.tcl FORCE
-	$(call update_stamp)
+	$(call update_stamp,$(DRIVE_SIZE_SLEW_PS))
 
 $(BUILD_DIR)/3_3_repair.odb: $(STAMP_DIR)/3_3_repair.sha $(BUILD_DIR)/3_2_scan.odb
 	$(call run_stage,flow/repair.tcl,3_3_repair)

@@ -34,10 +34,14 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 unset_case_analysis [get_ports {test_mode scan_en}]
-source flow/drive_size.tcl
-lassign [size_drivers_for_slew 288] nets sized missed unmatched
-estimate_parasitics -placement
-puts "repair: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
+if {$::env(DRIVE_SIZE_SLEW_PS) ne ""} {
+  source flow/drive_size.tcl
+  lassign [size_drivers_for_slew $::env(DRIVE_SIZE_SLEW_PS)] nets sized missed unmatched
+  estimate_parasitics -placement
+  puts "repair: $sized of $nets drivers of nets over the slew or capacitance limit sized up, $missed left to buffering, $unmatched not found by name"
+} else {
+  puts "repair: drivers keep their sizes (DRIVE_SIZE_SLEW_PS empty)"
+}
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement

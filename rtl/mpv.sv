@@ -156,6 +156,7 @@ module mpv
   mpv_ingress u_ingress (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .rst_pin_n             (rst_core_n),
     .test_mode             (test_mode),
     .in_tdata              (in_tdata),
     .in_tuser              (in_tuser),
@@ -322,6 +323,7 @@ module mpv
   mpv_result u_result (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .rst_pin_n       (rst_core_n),
     .test_mode       (test_mode),
     .batch_start     (batch_start),
     .batch_failed    (batch_failed),

@@ -7,6 +7,7 @@ module mpv_ingress
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_pin_n,
   input  logic                          test_mode,
 
   input  logic [DIGEST_WIDTH-1:0]       in_tdata,
@@ -72,7 +73,11 @@ module mpv_ingress
   logic                    push;
   logic                    pop;
 
-  assign in_tready = ready_q & rst_n;
+  // The reset pin itself holds in_tready low, as res_tvalid in the result
+  // unit: ready_q and the synchronized reset are undefined until the first
+  // clear after power-up. The skid buffer takes exactly the beats that the
+  // port accepts.
+  assign in_tready = ready_q & rst_n & rst_pin_n;
   assign push      = in_tvalid & in_tready;
 
   for (genvar k = 0; k < 2; k++) begin : g_skid

@@ -7,6 +7,7 @@ module mpv_result
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      rst_pin_n,
   input  logic                      test_mode,
 
   input  logic                      batch_start,
@@ -84,7 +85,10 @@ module mpv_result
   // hold a reservation then, because it is issued only when no fault can follow.
   assign exit_load  = exit_valid && exit_last;
   assign fail_load  = batch_failed && !word_written && !result_occupied;
-  assign res_tvalid = result_valid && rst_n;
+  // The reset pin itself holds res_tvalid low: the synchronized reset and the
+  // result register have no defined value until the first clear after
+  // power-up, two clk_core edges after the pin is first sampled low
+  assign res_tvalid = result_valid && rst_n && rst_pin_n;
   assign handover   = res_tvalid && res_tready;
 
   always_ff @(posedge clk) begin
