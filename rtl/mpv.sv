@@ -82,6 +82,7 @@ module mpv
   logic [DIGEST_WIDTH-1:0] beat_data;
   logic                    root_write;
   logic [ROOT_ADDR-1:0]    root_write_address;
+  logic [DIGEST_WIDTH-1:0] root_write_data;
   logic                    leaf_write;
   logic [QUEUE_ADDR-1:0]   leaf_entry;
   logic                    index_write;
@@ -177,6 +178,7 @@ module mpv
     .ring_busy             (ring_busy),
     .root_write            (root_write),
     .root_write_address    (root_write_address),
+    .root_write_data       (root_write_data),
     .leaf_write            (leaf_write),
     .leaf_entry            (leaf_entry),
     .index_write           (index_write),
@@ -432,7 +434,7 @@ module mpv
     .chip_enable  (root_enable),
     .write_enable (root_write_enable),
     .address      (root_address),
-    .write_data   (beat_data),
+    .write_data   (root_write_data),
     .read_data    (root_read_data)
   );
 

@@ -31,6 +31,7 @@ module mpv_ingress
 
   output logic                          root_write,
   output logic [ROOT_ADDR-1:0]          root_write_address,
+  output logic [DIGEST_WIDTH-1:0]       root_write_data,
   output logic                          leaf_write,
   output logic [QUEUE_ADDR-1:0]         leaf_entry,
   output logic                          index_write,
@@ -71,14 +72,19 @@ module mpv_ingress
   logic [3:0]              skid_read_copy;
   logic                    ready_q;
   logic                    push;
+  logic                    root_take;
+  logic                    root_write_pending;
+  logic [ROOT_ADDR-1:0]    root_load_address;
   logic                    pop;
 
-  // The reset pin itself holds in_tready low, as res_tvalid in the result
-  // unit: ready_q and the synchronized reset are undefined until the first
-  // clear after power-up. The skid buffer takes exactly the beats that the
-  // port accepts.
+  // The reset pin itself holds the port low, since ready_q and the
+  // synchronized reset are undefined until the first clear after power-up.
+  // The skid buffer keeps the synchronized term only, so the pin reaches no
+  // register. A beat that it takes at edge E or E + 1 of a reset, with the
+  // port low, is cleared at E + 2, and the root table write below is held
+  // back a cycle so that such a beat is never written.
   assign in_tready = ready_q & rst_n & rst_pin_n;
-  assign push      = in_tvalid & in_tready;
+  assign push      = in_tvalid & ready_q & rst_n;
 
   for (genvar k = 0; k < 2; k++) begin : g_skid
     mpv_clock_gate u_gate (
@@ -203,7 +209,7 @@ module mpv_ingress
   assign last_expected  = (beats_left == 16'd1);
 
   assign batch_start    = beat_valid && (state == S_IDLE) && (beat_user == PKT_CONFIG);
-  assign root_write     = beat_valid && (state == S_CONFIG) && (beats_left != 16'd0);
+  assign root_take      = beat_valid && (state == S_CONFIG) && (beats_left != 16'd0);
   assign leaf_beat      = beat_valid && !batch_failed
                           && (((state == S_SECOND) && (beat_user == PKT_LEAVES)) || (state == S_LEAVES));
   assign leaf_write     = leaf_beat && !expect_index;
@@ -220,7 +226,7 @@ module mpv_ingress
                       && (((state == S_SECOND) && (beat_user != PKT_LEAVES))
                           || ((state == S_THIRD) && (beat_user != PKT_SIBLINGS)));
 
-  assign length_fault = (root_write && (beat_last != last_expected))
+  assign length_fault = (root_take && (beat_last != last_expected))
                         || (leaf_beat && expect_index && beat_last)
                         || (leaf_write && (beat_last != last_expected))
                         || (sibling_header && (beat_last != (sibling_count == 16'd0)))
@@ -303,7 +309,7 @@ module mpv_ingress
         beats_left <= 16'(leaf_count);
       end else if (sibling_header) begin
         beats_left <= sibling_count;
-      end else if (root_write || leaf_write || sibling_write) begin
+      end else if (root_take || leaf_write || sibling_write) begin
         beats_left <= beats_left - 16'd1;
       end
 
@@ -332,13 +338,47 @@ module mpv_ingress
   // Root load address
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      root_write_address <= '0;
+      root_load_address <= '0;
     end else if (batch_start) begin
-      root_write_address <= beat_data[61:56];
-    end else if (root_write) begin
-      root_write_address <= root_write_address + 1'b1;
+      root_load_address <= beat_data[61:56];
+    end else if (root_take) begin
+      root_load_address <= root_load_address + 1'b1;
     end
   end
+
+  // Root table write, one cycle after the take
+  // The write is dropped unless the synchronized reset is still high in its
+  // cycle, which holds for a beat taken at edge E at the latest. A beat that
+  // entered the skid buffer while the port was held low is taken at E + 1 or
+  // later and so is not written.
+  logic root_data_clk;
+
+  mpv_clock_gate u_root_data_gate (
+    .clk         (clk),
+    .enable      (root_take),
+    .test_enable (test_mode),
+    .gated_clk   (root_data_clk)
+  );
+
+  always_ff @(posedge root_data_clk) begin
+    root_write_data <= beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_write_pending <= 1'b0;
+    end else begin
+      root_write_pending <= root_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (root_take) begin
+      root_write_address <= root_load_address;
+    end
+  end
+
+  assign root_write = root_write_pending && rst_n;
 
   // --------------------------------------------------------------------------
   // Leaf index holding register and checks

@@ -85,11 +85,13 @@ module mpv_result
   // hold a reservation then, because it is issued only when no fault can follow.
   assign exit_load  = exit_valid && exit_last;
   assign fail_load  = batch_failed && !word_written && !result_occupied;
-  // The reset pin itself holds res_tvalid low: the synchronized reset and the
-  // result register have no defined value until the first clear after
-  // power-up, two clk_core edges after the pin is first sampled low
+  // The reset pin itself holds the port low, since result_valid and the
+  // synchronized reset are undefined until the first clear after power-up.
+  // The handover keeps the synchronized term only, so the pin reaches no
+  // register. A word that it drops at edge E or E + 1 of a reset, with the
+  // port low, would be lost at E + 2 anyway.
   assign res_tvalid = result_valid && rst_n && rst_pin_n;
-  assign handover   = res_tvalid && res_tready;
+  assign handover   = result_valid && rst_n && res_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
