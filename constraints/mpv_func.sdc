@@ -111,9 +111,8 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 
 # rst_core_n is asynchronous. It enters the first flop of its own two-flop
 # synchronizer, and it also holds in_tready and res_tvalid low through the
-# handshake gates, which the skid buffer and the result register follow, so
-# that no transfer completes while it is low. Its paths from the pin are
-# bounded to one period instead of a budget.
+# handshake gates, so that no transfer completes while it is low. Its paths
+# from the pin are bounded to one period instead of a budget.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizer resolves any arrival of rst_core_n, and the core is
 # cleared two edges later, so there is no hold requirement on it.
