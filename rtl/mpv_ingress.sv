@@ -83,8 +83,19 @@ module mpv_ingress
   // register. A beat that it takes at edge E or E + 1 of a reset, with the
   // port low, is cleared at E + 2, and the root table write below is held
   // back a cycle so that such a beat is never written.
-  assign in_tready = ready_q & rst_n & rst_pin_n;
-  assign push      = in_tvalid & ready_q & rst_n;
+  // The gate is a kit cell because synthesis otherwise folds the pin into
+  // the reset bypass mux, and the pin then reaches the core's registers
+  // past the mode's case analysis.
+  logic ready_open;
+
+  assign ready_open = ready_q & rst_n;
+  assign push       = in_tvalid & ready_open;
+
+  AND2x2_ASAP7_75t_L u_ready_gate (
+    .A (ready_open),
+    .B (rst_pin_n),
+    .Y (in_tready)
+  );
 
   for (genvar k = 0; k < 2; k++) begin : g_skid
     mpv_clock_gate u_gate (

@@ -90,8 +90,17 @@ module mpv_result
   // The handover keeps the synchronized term only, so the pin reaches no
   // register. A word that it drops at edge E or E + 1 of a reset, with the
   // port low, would be lost at E + 2 anyway.
-  assign res_tvalid = result_valid && rst_n && rst_pin_n;
-  assign handover   = result_valid && rst_n && res_tready;
+  // Kit cell for the gate, as for in_tready in the ingress
+  logic valid_open;
+
+  assign valid_open = result_valid && rst_n;
+  assign handover   = valid_open && res_tready;
+
+  AND2x2_ASAP7_75t_L u_valid_gate (
+    .A (valid_open),
+    .B (rst_pin_n),
+    .Y (res_tvalid)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,7 +3,7 @@
 # run.sh  Assertions against the surviving mutants
 # ----------------------------------------------------------------------------
 
-# Usage: tests/assertions/run.sh OUT_DIR KIT_SEQ_MODEL
+# Usage: tests/assertions/run.sh OUT_DIR "KIT_MODELS"
 # Each case applies an edit to a copy of the RTL, builds the bench with
 # Verilator, with a bound checker where the case names one, and runs it.
 # 'stop' cases must stop on an assertion; 'pass' cases must end BENCH PASS
@@ -51,7 +51,7 @@ for entry in "${cases[@]}"; do
   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed "s|rtl/|$copy/rtl/|g")
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --Mdir "$copy/obj" --top-module mpv_tb -o bench -j 4 \
-      models/*.v "$kit_model" $files $checker tb/mpv_tb.sv > "$copy/build.log" 2>&1; then
+      models/*.v $kit_model $files $checker tb/mpv_tb.sv > "$copy/build.log" 2>&1; then
     echo "FAIL $name: the bench did not build (see $copy/build.log)"
     failures=$((failures + 1))
     continue

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// icg_model.v  Clock gate cell function for formal runs
+// icg_model.v  Kit cell functions for formal runs
 // ----------------------------------------------------------------------------
 
 // The kit model of ICGx1_ASAP7_75t_R holds a UDP latch and timing checks that
@@ -21,5 +21,15 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module AND2x2_ASAP7_75t_L (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = A & B;
 
 endmodule
