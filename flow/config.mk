@@ -43,6 +43,9 @@ export MIN_ROUTING_LAYER      =  M2
 export MAX_ROUTING_LAYER      =  M7
 export MIN_CLK_ROUTING_LAYER  =  M4
 
+# Rows of the core, fixed at RTL freeze: die 287.28 x 143.64 um
+export CORE_ROWS              =  516
+
 # ----------------------------------------------------------------------------
 # Cells, macros and corners
 # ----------------------------------------------------------------------------

@@ -56,7 +56,11 @@ set margin      2.16
 
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set height      [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set rows        [expr {int(round($height / $row_height))}]
+set rows_solved [expr {int(round($height / $row_height))}]
+
+# The outline was fixed at RTL freeze, so the rows come from CORE_ROWS and
+# the solved count is only reported
+set rows        $::env(CORE_ROWS)
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {2 * $die_height}]
@@ -89,7 +93,8 @@ puts $channel [format "%-34s %10.1f um2" "macro area (LEF)" $macro_area]
 puts $channel [format "%-34s %10.2f" "starting utilization" $utilization]
 puts $channel [format "%-34s %10.1f um2" "core area needed" $core_target]
 puts $channel [format "%-34s %10.3f um" "core height solved" $height]
-puts $channel [format "%-34s %10d" "rows" $rows]
+puts $channel [format "%-34s %10d" "rows solved" $rows_solved]
+puts $channel [format "%-34s %10d" "rows (CORE_ROWS, frozen outline)" $rows]
 puts $channel [format "%-34s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $channel [format "%-34s %10.3f um" "margin, every side" $margin]
 puts $channel [format "%-34s %10.3f x %.3f um" "die (2:1)" $die_width $die_height]
@@ -98,7 +103,8 @@ puts $channel [format "%-34s %10.2f %%" "utilization at floorplan" [expr {100 * 
 puts $channel ""
 puts $channel "core height h solves (2h + 2m) h = (cells + macros) / 0.46 with m the margin,"
 puts $channel "so that the die (2h + 4m) x (h + 2m) is exactly 2:1; h is rounded to whole rows."
+puts $channel "The outline uses CORE_ROWS, fixed at RTL freeze."
 close $channel
 
-puts "floorplan: die $die_width x $die_height um, core $core_width x $core_height um, utilization [format %.2f [expr {100 * $measured}]]%"
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" $die_width $die_height $core_width $core_height [expr {100 * $measured}]]
 save_stage 2_1_floorplan

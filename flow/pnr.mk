@@ -32,7 +32,7 @@ grid-ir:   $(REPORT_DIR)/grid_ir.2_3_pdn.txt $(REPORT_DIR)/grid_ir.3_4_dpl.txt
 # ----------------------------------------------------------------------------
 
 $(STAMP_DIR)/2_1_floorplan.sha: flow/floorplan.tcl $(PNR_SETUP) $(SYNTH_NETLIST) $(PNR_VIEWS) FORCE
-	$(call update_stamp,$(PNR_SETTINGS))
+	$(call update_stamp,$(PNR_SETTINGS) $(CORE_ROWS))
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/2_1_floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
