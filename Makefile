@@ -116,7 +116,7 @@ early: $(BUILD_DIR)/3_4_dpl.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS = check-stack check-model check-cases check-unit check-assertions function place check-feeds check-floorplan check-own-faults early
+CI_STEPS = check-stack check-model check-cases check-unit check-assertions check-powerup function place check-feeds check-floorplan check-own-faults early
 
 ci:
 	@passed=0; failed=0; \

@@ -108,14 +108,14 @@ if {($option(-rtl) eq "") == ($option(-netlist) eq "")} {
 if {$option(-rtl) ne ""} {
   set design $out/mpv_elab.v
   file delete $design
-  set script [join [list \
-    "read_liberty -lib [lindex $option(-liberty) 0]" \
+  set script [join [concat \
+    [lmap library $option(-liberty) {string cat "read_liberty -lib " $library}] [list \
     "read_verilog -lib $option(-models)" \
     "read_slang $option(-rtl) --top mpv" \
     "hierarchy -top mpv" \
     "proc" \
     "opt_clean" \
-    "write_verilog -noattr $design"] "; "]
+    "write_verilog -noattr $design"]] "; "]
   run elaboration $out/elab.log yosys -q -p $script
   if {[regexp -line {^\s*initial\b} [read_file $design]]} {
     finish 0 "elaborated RTL initializes a register"
@@ -229,7 +229,7 @@ foreach line [concat $lines $verdict] {
 }
 
 if {$verdict eq "PASS" && $errors == 0} {
-  finish 1 "no unknown control output after reset, batches checked"
+  finish 1 "handshake low from edge E, no unknown control output after reset, batches checked"
 } elseif {$verdict eq ""} {
   finish 0 "simulation ended without a verdict"
 } else {

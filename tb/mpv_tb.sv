@@ -123,8 +123,8 @@ module mpv_tb;
   bit              ready_after_release = 1'b0;
   bit              quiet               = 1'b0;
   bit              powered             = 1'b0;
-  bit              core_cleared        = 1'b0;
   int              core_resets         = 0;
+  bit              release_exact       = 1'b0;
 
   // Ingress
   int              beat_index          = 0;
@@ -145,6 +145,7 @@ module mpv_tb;
   logic [63:0]     pending_word        = '0;
   int              ready_span          = 0;
   bit              ready_block         = 1'b0;
+  bit              case_ready          = 1'b0;
 
   // Actions and end of run
   int              sync_request        = 0;
@@ -320,7 +321,7 @@ module mpv_tb;
       READY_RANDOM: ready = ($urandom_range(99) < ready_percent);
       default: begin
         if (ready_span == 0)
-          ready_span = res_tready ? -int'($urandom_range(900, 200)) : int'($urandom_range(300, 20));
+          ready_span = case_ready ? -int'($urandom_range(900, 200)) : int'($urandom_range(300, 20));
         ready = (ready_span > 0);
         ready_span += (ready_span > 0) ? -1 : 1;
       end
@@ -331,7 +332,12 @@ module mpv_tb;
       ready = 1'b1;
     if (ready_block || !powered)
       ready = 1'b0;
-    res_tready <= ready;
+    case_ready = ready;
+
+    // res_tready stays high through the power-up reset, so a word left in the
+    // result register at power-up would be handed over and seen. The stall
+    // pattern reads case_ready instead, to stay as it was after release.
+    res_tready <= ready || !powered;
   endtask
 
   task automatic offer_next();
@@ -379,13 +385,15 @@ module mpv_tb;
     bit in_fire;
     bit res_fire;
     cycle++;
-    in_fire  = in_tvalid && in_tready && core_cleared;
-    res_fire = res_tvalid && res_tready && core_cleared;
+    in_fire  = in_tvalid && in_tready;
+    res_fire = res_tvalid && res_tready;
 
     // Reset edges: E is the first edge sampled low, R the first high after it
     if (!rst_core_n) begin
-      if (low_run == 0)
+      if (low_run == 0) begin
         core_resets++;
+        release_exact = 1'b0;
+      end
       low_run++;
       releasing = 1'b0;
     end else if (low_run > 0) begin
@@ -398,21 +406,29 @@ module mpv_tb;
       since_release++;
     end
 
-    // Outputs are undefined until the first reset reaches the core. in_tready
-    // and res_tvalid are low from just after edge E + 1, so the monitors
-    // judge the streams from the sample of edge E + 2 on.
-    if (low_run >= 3)
-      core_cleared = 1'b1;
-
-    // No transfer from edge E + 2 until the core leaves reset at R + 2
-    quiet = (low_run >= 3) || (releasing && since_release <= 1);
+    // No transfer from edge E until the core leaves reset at R + 2. The reset
+    // pin holds both outputs low, so this applies from the first edge of the
+    // power-up reset, while the core still holds its power-up state.
+    quiet = (low_run >= 1) || (releasing && since_release <= 1);
     if (quiet) begin
-      if (in_tready)
-        fail($sformatf("in_tready high in reset (%0d edges after %s)",
-                       releasing ? since_release : low_run - 1, releasing ? "R" : "E"));
-      if (res_tvalid)
-        fail($sformatf("res_tvalid high in reset (%0d edges after %s)",
-                       releasing ? since_release : low_run - 1, releasing ? "R" : "E"));
+      string edges;
+      edges = $sformatf("%0d edges after %s", releasing ? since_release : low_run - 1, releasing ? "R" : "E");
+      if (in_fire)
+        fail({"in_tready high in reset (", edges, "), beat taken"});
+      else if (in_tready)
+        fail({"in_tready high in reset (", edges, ")"});
+      if (res_fire)
+        fail({"res_tvalid high in reset (", edges, "), word handed over"});
+      else if (res_tvalid)
+        fail({"res_tvalid high in reset (", edges, ")"});
+    end
+
+    // After a phase reset in_tready is low at R + 2 and high at R + 3
+    if (releasing && release_exact) begin
+      if (since_release == 2 && in_tready)
+        fail("in_tready high at edge R + 2 after a phase reset");
+      if (since_release == 3 && !in_tready)
+        fail("in_tready low at edge R + 3 after a phase reset");
     end
 
     // in_tready high within four cycles of R + 2
@@ -426,12 +442,16 @@ module mpv_tb;
       end
     end
 
-    // Up to edge E + 1 both streams must match the group with no reset
+    // Before edge E both streams must match the group with no reset, and at
+    // E and E + 1 both outputs must be low
     if (phase_active) begin
       int rel;
+      bit expected_ready;
+      bit expected_valid;
       rel = cycle - phase_first;
       if (low_run == 1) begin
         phase_reset_seen = 1'b1;
+        release_exact    = 1'b1;
         if (rel != phase_edge)
           fail($sformatf("phase reset first sampled at edge %0d of the group, meant %0d", rel, phase_edge));
       end
@@ -443,12 +463,20 @@ module mpv_tb;
         phase_valid[phase_mode][rel] = res_tvalid;
         if (phase_mode && res_tvalid && phase_release == PHASE_TRACE)
           phase_release = rel + PHASE_HOLD;
-      end else if (rel >= 0 && rel <= phase_edge + 1 && rel <= phase_end[phase_mode]
-                   && (in_tready !== phase_ready[phase_mode][rel] || res_tvalid !== phase_valid[phase_mode][rel])) begin
-        fail($sformatf("reset at edge %0d of the group: edge E%s%0d has in_tready %b res_tvalid %b, %b %b with no reset",
-                       phase_edge, (rel < phase_edge) ? "-" : "+", (rel < phase_edge) ? phase_edge - rel : rel - phase_edge,
-                       in_tready, res_tvalid, phase_ready[phase_mode][rel],
-                       phase_valid[phase_mode][rel]));
+      end else if (rel >= 0 && rel <= phase_edge + 1 && (rel >= phase_edge || rel <= phase_end[phase_mode])) begin
+        string basis;
+        basis          = "with no reset";
+        expected_ready = phase_ready[phase_mode][rel];
+        expected_valid = phase_valid[phase_mode][rel];
+        if (rel >= phase_edge) begin
+          basis          = "in reset";
+          expected_ready = 1'b0;
+          expected_valid = 1'b0;
+        end
+        if (in_tready !== expected_ready || res_tvalid !== expected_valid)
+          fail($sformatf("reset at edge %0d of the group: edge E%s%0d has in_tready %b res_tvalid %b, %b %b %s",
+                         phase_edge, (rel < phase_edge) ? "-" : "+", (rel < phase_edge) ? phase_edge - rel : rel - phase_edge,
+                         in_tready, res_tvalid, expected_ready, expected_valid, basis));
       end
       if (low_run >= 3) begin
         phase_active = 1'b0;
@@ -461,7 +489,7 @@ module mpv_tb;
       end
     end
 
-    // Result stream
+    // Result stream. A word withdrawn at edge E is lost with its batch.
     if (result_pending && !quiet && (res_tvalid !== 1'b1 || res_tdata !== pending_word))
       fail($sformatf("result word %016h withdrawn or changed before its transfer (now %b %016h)",
                      pending_word, res_tvalid, res_tdata));
@@ -469,7 +497,7 @@ module mpv_tb;
     if (res_fire && !quiet) begin
       check_word(res_tdata);
       last_progress = cycle;
-    end else if (res_tvalid && !quiet && low_run <= 1 && core_cleared) begin
+    end else if (res_tvalid && !quiet) begin
       result_pending = 1'b1;
       pending_word   = res_tdata;
     end
@@ -497,14 +525,15 @@ module mpv_tb;
       last_progress      = cycle;
     end
 
-    // Next beat, held through a reset or offered again from edge R
-    if (!powered) begin
-      in_tvalid <= 1'b0;
-    end else if (low_run >= 3 && !hold_through_reset) begin
-      in_tvalid <= 1'b0;
-      offering   = 1'b0;
-    end else if (!offering) begin
-      offer_next();
+    // Next beat, held through a reset or offered again from edge R. The
+    // power-up offer stands until the case starts at edge R.
+    if (powered) begin
+      if (low_run >= 3 && !hold_through_reset) begin
+        in_tvalid <= 1'b0;
+        offering   = 1'b0;
+      end else if (!offering) begin
+        offer_next();
+      end
     end
     drive_ready();
 
@@ -795,6 +824,15 @@ module mpv_tb;
       finish_run();
     $display("test %s: seed %0d, %0d beats, %0d batches, core period %0.4f ns", test, seed, beat_count,
              batch_items, core_period);
+
+    // Both streams are open from the first edge of the power-up reset, with
+    // the first beat of the case offered. The core must not take it there, and
+    // the case itself starts at edge R.
+    in_tdata   = beats[0][255:0];
+    in_tuser   = beats[0][257:256];
+    in_tlast   = beats[0][CTRL_LAST];
+    in_tvalid  = 1'b1;
+    res_tready = 1'b1;
 
     // Both resets from power-up, released apart
     #(core_period * 5.3);

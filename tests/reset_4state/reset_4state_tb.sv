@@ -143,6 +143,7 @@ module reset_4state_tb;
   bit          ready_before = 1'b0;
   int          ready_edge   = -1;
   int          word_index   = 0;
+  int          quiet_edges  = 0;
   logic [63:0] expected;
   logic [15:0] allowed;
 
@@ -224,6 +225,19 @@ module reset_4state_tb;
     end
   end
 
+  // Handshake outputs just before the edge that samples them. The reset pin
+  // holds both low at every edge from E, before the synchronized reset has
+  // cleared anything, until the core leaves reset at R + 2.
+  always @(negedge clk_core) begin
+    #(CORE_PERIOD / 2.0 - 0.05);
+    if (rst_core_n !== 1'b1 || (core_edge + 1 >= edge_e && core_edge + 1 <= edge_r + 2)) begin
+      quiet_edges++;
+      if (in_tready !== 1'b0 || res_tvalid !== 1'b0)
+        fail($sformatf("in_tready %b res_tvalid %b at edge %0d, E + %0d", in_tready, res_tvalid, core_edge + 1,
+                       core_edge + 1 - edge_e));
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Fabric domain
   // --------------------------------------------------------------------------
@@ -267,10 +281,10 @@ module reset_4state_tb;
   // --------------------------------------------------------------------------
 
   task automatic finish_run();
-    $display("core: E %0d R %0d, in_tready after edge %0d, %0d of %0d beats, %0d of %0d words, %0d edges",
-             edge_e, edge_r, ready_edge, beat_index, beat_count, word_index, batches, core_edge);
+    $display("core: E %0d R %0d, in_tready after edge %0d, handshake low at %0d edges, %0d of %0d beats, %0d of %0d words, %0d edges",
+             edge_e, edge_r, ready_edge, quiet_edges, beat_index, beat_count, word_index, batches, core_edge);
     $display("fabric: N %0d M %0d, pt_out checked after %0d edges", edge_n, edge_m, pt_checked);
-    if (errors == 0 && pt_checked > 0 && ready_edge > 0)
+    if (errors == 0 && pt_checked > 0 && ready_edge > 0 && quiet_edges == edge_r + 3 - edge_e)
       $display("PASS");
     else
       $display("FAIL");
