@@ -13,8 +13,9 @@ The faults found in the plan are listed below, each with its failing case, its
 severity, the fix now in the specification and the testbench run or script
 that covers it. Rows R16 to R20 were found on a second reading of the plan,
 rows R21 to R27 in the first routed signoff, rows R28 to R30 in the
-routed ECO runs, and rows R31 to R36 in a second clean build of release
-1.1.
+routed ECO runs, rows R31 to R36 in a second clean build of release
+1.1, rows R37 to R41 in the repair-cell and power work after release 1.2,
+and row R42 in a power-up simulation from random and all-ones states.
 Section numbers refer to the design specification unless the interface
 specification is named.
 A run name is a run of the testbench ``mpv_tb``.
@@ -433,3 +434,88 @@ A run name is a run of the testbench ``mpv_tb``.
      - The timing gate of every round and of the finish stage (runs S9.6
        and S9.7); the same-host repeat of a detailed route (run S9.3);
        the routing check of runs S11.1 and S11.5.
+   * - R37
+     - Release 1.2 placed 60,913 cells against about 48,000 planned:
+       5,120 hold buffers and 4,511 wire and slew buffers on 49,327
+       synthesized cells, with no account of what called for them.
+     - Major
+     - Repair cells are counted by stage and cause (scripts/repair_cells.tcl,
+       scripts/hold_classes.tcl, runs/018 sections 1 to 3). The largest
+       wire-buffer classes are the ring's hops behind NOR2x1 gates and x1
+       scan flops, which the electrical repair mended with about three
+       buffers a net while no scan flop could be sized; drivers are now
+       sized first (flow/drive_size.tcl), which took the repair after
+       placement from 3,409 to 1,276 buffers. Hold misses after the tree
+       come from input ports into port registers (777 endpoints, set by the
+       port budget), register to SRAM inputs (498, the macros' 50 ps of
+       hold) and scan hops between leaves (398); no register pair on one
+       leaf misses. No build with the sizing closed (runs S12.4, S12.6), so
+       it is off by default (DRIVE_SIZE_SLEW_PS, REPAIR_FLOP_CELLS) and the
+       goal stays open.
+     - Runs S12.2, S12.3 and S12.6; signoff goals check (placed_cells).
+   * - R38
+     - The XOR downsizing of run S11.4 was taken on the tree stage's
+       placement estimate, which read the ring's hops about 90 ps better
+       than the route, so routed setup fell to -238.8 ps and repair gave
+       back part of the saving.
+     - Major
+     - The XOR sizes are taken on the global-route stage's final route,
+       with every sized gate kept at 40 ps of slack or more (flow/xor_size.tcl).
+       Script changes ahead of that stage's repair stopped repair_design
+       with EST-0104, so the sizes come after it. Run S12.6 sized 14,271
+       gates with global-route setup unchanged, but its ECO rounds had not
+       closed setup when it ended, so the step is off by default
+       (XOR_GR_SLACK_PS). The BUFx6f clock leaves stay out of the flow.
+     - Runs S12.5 and S12.6; signoff goals check (power_mw).
+   * - R39
+     - Main was not the release: commits after release 1.2 changed the
+       flow's defaults without a closed build of them.
+     - Minor
+     - The defaults are release 1.2's, with each later fix behind a setting
+       that is off, and release 1.3 is the clean build of main's flow.
+     - Run S13.2; the README status paragraph.
+   * - R40
+     - The README had grown into a release log.
+     - Minor
+     - The README keeps a short status paragraph above the target table;
+       earlier releases, corrections and the repeatability study are in
+       the release record, section 6.
+     - Reading of the README and of the release record.
+   * - R41
+     - The select mutant of load_right (mutant 100) is neither caught nor
+       proven equivalent, because the index queues' order is undecided at
+       full size.
+     - Minor
+     - The pair-job property is proven unbounded on a reduced package (16
+       queue entries, 5-bit indices) with the queues' ascending order as a
+       proven invariant (make check-formal-small, about 4 minutes), and a
+       merge that gives a job its sibling on the left fails it at step 12.
+       With all 256 entries it was also proven at 10-bit and 16-bit
+       indices; at the real 32 bits the order task is undecided after 30
+       minutes. This does not prove the full-size design, so mutant 100
+       stays listed as not caught.
+     - make check-formal-small (run S12.7); make check-formal, which still
+       fails.
+   * - R42
+     - At power-up no register has a defined value until the core reset's
+       first clear, two clk_core edges after rst_core_n is first sampled
+       low. in_tready and res_tvalid were the AND of a register and the
+       synchronized reset, so in those two edges a result word made by no
+       batch could be handed over to a sink already holding res_tready
+       high, and a beat could be taken. From random starts words with
+       status PASS, 6 and 15 left, and from all ones one left every time.
+     - Serious
+     - Both handshake outputs are also ANDed with rst_core_n itself, the
+       only signal defined at power-up, so neither stream transfers while
+       it is low (interface specification, sections 2 and 6.1). The pin
+       reaches no register. The root table is written a cycle after the
+       ingress takes a root beat and only while the synchronized reset is
+       high, so a beat that the core takes while the port shows in_tready
+       low is never written. pt_out is undefined from power-up until the
+       first clear of the bus stages (section 6.2).
+     - Every bench run starts with res_tready high and a beat offered from
+       the first edge of the power-up reset, and the monitors judge both
+       streams from that edge; signoff's gatesim runs them from random and
+       all-ones starts on both netlists; make check-powerup runs the RTL
+       from random and all-ones starts; the four-state reset check holds
+       both outputs at 0 from the first edge (run S13.4).

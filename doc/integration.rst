@@ -202,7 +202,19 @@ rst_noc_n   clk_noc   u_noc_reset_sync   4 rising clk_noc edges   Both bus stage
 ==========  ========  =================  =======================  ==========================================
 
 The four edges are two for the synchronizer, one for the clear, and one of
-margin for a first synchronizer stage that settles late. The two resets are
+margin for a first synchronizer stage that settles late.
+
+rst_core_n also reaches in_tready and res_tvalid through one AND gate each,
+so both handshakes are low while it is low, from power-up on, alone and in
+mid-traffic, and fall within the gate's delay of its assertion. A result
+sink may therefore run with res_tready high while the slice is held in
+reset, and a source may offer beats from the first cycle. The pin reaches
+no register besides the synchronizer. Its paths to the two ports are bounded
+to one clk_core period in the SDC, with no hold requirement. A transfer at
+an edge that the reset's assertion precedes by less than the setup time
+may or may not be seen by the other side, and the slice discards the beat
+or word in either case. After power-up pt_out is undefined until the first
+clear of the bus stages. The two resets are
 independent, may overlap in any way and need no order. The edges at which
 transfers stop, the core is cleared and in_tready rises again are given in
 the interface specification, section 6. With test_mode high both

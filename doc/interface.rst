@@ -52,10 +52,11 @@ scan_in[15]       in     clk_noc   250          Scan input of chain 15
 scan_out[15]      out    clk_noc   250          Scan output of chain 15
 ================  =====  ========  ===========  ========================================
 
-In operation no input reaches in_tready or res_tvalid combinationally. Each is
-the AND of a register and the synchronized core reset. res_tready acts directly
-on the result register, so a word is handed over exactly once however long
-res_tready stays high.
+Each of in_tready and res_tvalid is the AND of a register, the synchronized
+core reset and rst_core_n itself. rst_core_n is the only input that reaches
+them combinationally, and it holds both low from power-up on (section 6.1).
+res_tready acts directly on the result register, so a word is handed over
+exactly once however long res_tready stays high.
 
 3. Packets
 ==========
@@ -99,7 +100,8 @@ load_base       [61:56]    Root table entry of the first root load
 Beats 1 to load_count each carry one 256-bit root, written to root table
 entry (load_base + k) mod 64 for the k-th load (k from 0), so with more than
 64 loads a later root overwrites an earlier one. The packet ends
-with in_tlast on beat load_count. Each root is written as its beat arrives,
+with in_tlast on beat load_count. Each root is written into the root table
+at the clk_core edge after the ingress takes its beat from the skid buffer,
 whatever the batch's other checks find, so a later batch can use it. Beats
 after beat load_count of an overlong packet are discarded and not written.
 
@@ -120,9 +122,10 @@ Indices must rise strictly and lie below 2 to the power of depth. A depth of
 ------------------
 
 The first beat of the sibling packet is a header whose bits [15:0] give the
-sibling count C. The header is followed by C digest beats in the order in
-which the hashing consumes them (section 4.2). The packet ends with in_tlast
-on beat C, so a count of 0 gives a one-beat packet.
+sibling count C. Bits not listed are ignored. The header is followed by C
+digest beats in the order in which the hashing consumes them (section 4.2).
+The packet ends with in_tlast on beat C, so a count of 0 gives a one-beat
+packet.
 
 3.5 Batch order
 ---------------
@@ -130,14 +133,15 @@ on beat C, so a count of 0 gives a one-beat packet.
 A batch is exactly three packets: a configuration packet, then the next two
 packets, which must be a leaf packet and a sibling packet in that order. A
 packet of another type in the second or third place is a type error, and it
-still counts as that place. Outside a batch, a packet whose type is not
+still counts as that place. A configuration packet in that place loads no
+root. Outside a batch, a packet whose type is not
 configuration is consumed and discarded, and gives no result word.
 
 The ingress accepts the next configuration packet only when the previous
 batch's three packets are all consumed, its result word has been written into
 the result register and no hash of it is still in the permutation ring. A
 packet that arrives earlier waits in the skid buffer, and in_tready falls once
-the buffer is full.
+the buffer is full. The skid buffer holds two beats.
 
 4. Verification
 ===============
@@ -253,23 +257,32 @@ stall, always has a place for the word.
 --------------
 
 rst_core_n may be asserted and released at any time. It is synchronized to
-clk_core for both assertion and release by two registers, so its effect is
-counted in clk_core edges. Let E be the first rising clk_core edge at which
-rst_core_n is sampled low.
+clk_core for both assertion and release by two registers, so its effect on
+the core is counted in clk_core edges. Let E be the first rising clk_core
+edge at which rst_core_n is sampled low.
 
-* Transfers on either stream that complete at edge E or E + 1 complete
-  normally. From just after edge E + 1, in_tready and res_tvalid are low, so
-  no transfer completes at edge E + 2 or later while the reset lasts.
+* in_tready and res_tvalid are low while rst_core_n is low, from the
+  assertion on, so no transfer completes on either stream at edge E or at
+  any later edge until the core leaves reset. This holds at power-up too,
+  when no register has a defined value yet.
 * At edge E + 2 the core is cleared: the batch in progress is abandoned with
   no result word, a result word not yet handed over is lost, and every queue,
   the ring and the skid buffer are emptied.
-* The root table keeps its contents.
+* The root table keeps its contents. A root beat that the ingress has not
+  taken from the skid buffer by edge E is not written, whether it is still
+  in the buffer at the clear or is taken at edge E + 1.
 * The pass-through bus is not affected.
 
+When rst_core_n falls within the setup time before an edge, the other side
+may or may not see a transfer at that edge. The slice treats the edge as
+the first of the reset in either case: a beat is discarded and a result
+word is gone.
+
 Let R be the first rising clk_core edge at which rst_core_n is sampled high
-after the reset. The core leaves reset at edge R + 2, and in_tready rises
-within four clk_core cycles after that. A beat offered from the first cycle
-after release completes once in_tready is high. The first packet after a
+after the reset. The core leaves reset at edge R + 2. in_tready is low at
+edge R + 2 and high from edge R + 3 on, unless rst_core_n is asserted again
+or the skid buffer fills. A beat offered from the first cycle after release
+completes at edge R + 3. The first packet after a
 reset is taken as the start of a new batch if it is a configuration packet,
 and is discarded otherwise.
 
@@ -284,7 +297,8 @@ rst_noc_n is synchronized to clk_noc in the same way. Both bus stages are
 cleared at every clk_noc edge n at which rst_noc_n was sampled low at edge
 n - 2. After rising clk_noc edge n, pt_out equals pt_in as sampled at edge
 n - 1 when rst_noc_n was sampled high at edges n - 3 and n - 2, and is zero
-otherwise. A fabric reset does not affect the core, and the core reset does
+otherwise. After power-up, pt_out is undefined until the first clear, which
+comes at clk_noc edge 3 when rst_noc_n is low from edge 1 on. A fabric reset does not affect the core, and the core reset does
 not affect the bus. The minimum assertion of rst_noc_n is four rising clk_noc
 edges.
 

@@ -283,16 +283,35 @@ are both synchronized. The output is the synchronous active-low clear of every
 control flop of its domain (valid bits, counters, state and pointers), since
 ASAP7 has no scan flop with an asynchronous reset. The core's datapath flops
 have no reset. The two bus stages take the clk_noc clear,
-so pt_out is zero during a fabric reset. Every control flop is on the
-free-running clock, so the clear always reaches it. in_tready and res_tvalid
-are each the AND of their register and the synchronized core reset.
+so pt_out is zero during a fabric reset and undefined from power-up until
+the first clear. Every control flop is on the free-running clock, so the
+clear always reaches it.
 
 Assertion is synchronized as well as release. An asynchronous assertion would
-reach hundreds of synchronous clears and both ready and valid outputs in the
-middle of a cycle, and could land inside their setup windows, leaving the
-control state partly cleared and dropping in_tready after the source has seen
-it high. The cost is that transfers still complete at the first two edges of a
-reset, which the interface specification states exactly.
+reach hundreds of synchronous clears in the middle of a cycle and could land
+inside their setup windows, leaving the control state partly cleared.
+
+in_tready and res_tvalid are each the AND of their register, the
+synchronized core reset and the rst_core_n port itself, through an AND2
+kit cell each. At power-up neither
+the synchronizer nor the ready and result registers has a defined value
+until the clear at the third edge of the reset, and only the port does, so
+the port alone keeps both handshakes low from the first edge. In mid-traffic
+the same gate stops both streams as soon as the reset is asserted.
+
+The port reaches no register. The skid buffer's push and the result
+register's handover keep the synchronized terms only, so at edges E and
+E + 1 of a reset the core may still take a beat or drop a word that the
+ports show as not transferred. Everything so taken is cleared at E + 2,
+except what is written into the root table. The root table is therefore
+written one cycle after the ingress takes a root beat, and only while the
+synchronized reset is still high in that cycle. A beat that enters the skid
+buffer at E or later is taken at E + 1 at the earliest and is never
+written. Gating push and handover with the port instead would take the
+asynchronous pin into 277 core registers, the root table's write address
+among them. The gates are kit cells because synthesis otherwise folds the
+pin into the test-mode bypass of the reset synchronizer, and the pin then
+reaches the core's registers past the mode's case analysis.
 
 The minimum assertion is four rising edges of the reset's own clock, counted as
 follows:
@@ -305,8 +324,8 @@ follows:
 The two resets are independent, and no functional path crosses between the
 domains. A reset of both domains therefore needs each reset at its own minimum,
 in its own clock, whatever the overlap. After release the core leaves reset two
-edges after the first edge that samples the port high, and in_tready rises
-within four cycles after that.
+edges after the first edge that samples the port high, and in_tready is high
+from the edge after that.
 
 5. Modes
 ========
@@ -351,6 +370,8 @@ stream must not wait on the ingress, and the skid buffer holds the write. On an
 index queue the parent push goes first because it is part of the merge's
 one-cycle loop, and the refill read follows a cycle later. The root table sees
 no conflict because a batch's roots are loaded before its top hash is issued.
+A root is written from a 256-bit register one cycle after the ingress takes
+its beat, for the reason given in section 4.
 
 The kit's simulation models OR a write into the old word and return X after an
 idle clock, and fakeram7_64x256 ships no model. The project therefore has its
@@ -403,8 +424,8 @@ derate.
 Ports                   Clock     Period     Outside  Left inside  Register at the pin
 ======================  ========  =========  =======  ===========  ============================
 Ingress inputs          clk_core  937.5 ps   420 ps   489.5 ps     Skid buffer
-in_tready               clk_core  937.5 ps   420 ps   489.5 ps     Ready register, AND with the
-                                                                   synchronized reset
+in_tready               clk_core  937.5 ps   420 ps   489.5 ps     Ready register, AND with both
+                                                                   resets
 res_tdata, res_tvalid   clk_core  937.5 ps   375 ps   534.5 ps     Result register
 res_tready              clk_core  937.5 ps   375 ps   534.5 ps     Load enable of the 65 result
                                                                    flops
@@ -443,8 +464,10 @@ freeze.
 
 At commit 1bbacb2 synthesis gives A = 7,428 um2, so the core is 282.96 x
 139.32 um (516 rows, 39,422 um2, 45.95% after rounding to whole rows) and the
-die is 287.28 x 143.64 um (41,265 um2). The RTL is frozen at commit 1bbacb2,
-so this is the final outline.
+die is 287.28 x 143.64 um (41,265 um2). The RTL was frozen at commit 1bbacb2,
+so this is the final outline, set in the flow as CORE_ROWS. The mend of the
+power-up handshake (commit cbfde67) added the root table's write register,
+and the same outline is then at 46.18%.
 
 10. Floorplan
 =============

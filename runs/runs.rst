@@ -111,6 +111,17 @@ S11.5  0bda4d1  eco        +12.5 (gate)            0              +0.7    n/a   
 S11.6  d316cf6  slew       n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     017_power_at_causes.rst
 S11.7  bc9f2ab  droute     -323.3 / -164.9 (GR)    -47,119        -71.4   0         10,452  4.73% est  n/a         n/a     017_power_at_causes.rst
 S11.8  d316cf6  release    +12.5 (func SS)         0              +2.1    0         0       6.26%      9,542       49,327  017_power_at_causes.rst
+S12.1  4d13e90  eco        -73.1 (DR, stopped)     n/a            -23.9   0         n/a     n/a        n/a         n/a     018_repair_cells_power.rst
+S12.2  d316cf6  count      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         60,922  018_repair_cells_power.rst
+S12.3  dc6b975  placement  0.0 / 0.0               0              n/a     n/a       n/a     n/a        n/a         51,494  018_repair_cells_power.rst
+S12.4  dc6b975  cts        +4.6                    0              n/a     n/a       n/a     n/a        n/a         n/a     018_repair_cells_power.rst
+S12.5  68fd158  groute     -521.5 (before repair)  -71,014        n/a     n/a       n/a     n/a        n/a         n/a     018_repair_cells_power.rst
+S12.6  68fd158  eco        -41.6 (round 2)         n/a            n/a     0         n/a     n/a        n/a         n/a     018_repair_cells_power.rst
+S12.7  b7042e0  formal     n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     018_repair_cells_power.rst
+S12.8  9361a7b  views      met (round 4 gate)      0              met     0         n/a     n/a        n/a         n/a     018_repair_cells_power.rst
+S13.1  953c5ae  placement  n/a                     n/a            n/a     n/a       n/a     n/a        n/a         53,653  019_powerup_handshake.rst
+S13.2  cbfde67  placement  n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     019_powerup_handshake.rst
+S13.4  35a358b  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     019_powerup_handshake.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -264,3 +275,18 @@ after its first ECO route was killed for memory; its figures are those of
 the fifth and last ECO round's gate (the flow then stopped on the miss),
 and its power (103.49 mW) is signoff's power check alone on the second
 round through the finish stage.
+
+S12.1 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 4d13e90 (release 1.2's flow); its second ECO round
+crashed the resizer, and its hold figure is shift mode after round 1.
+S12.8 repeats its ECO stage from its detailed route with commit 9361a7b's
+ECO script and reached the views and own checks; its sign-off run did not
+finish. S12.2 counts S11.1's cells by stage and cause, S12.3 and S12.5 are
+repair and XOR trials on S11.1's placement and tree stage, and S12.4 and
+S12.6 are clean builds with the driver and XOR sizing on, stopped at the
+tree stage and cut off in ECO round 3. Their build folders were lost with
+a change of machine, and their figures are those read from the logs during
+the runs (runs/018). S13.1 and S13.2 are builds of the power-up mend's first
+two forms, stopped after placement, where signoff's crossing check alone
+was run on the placed netlist. S13.4 runs the bench, make check-powerup and
+the four-state reset check on the RTL before and after the mend.
