@@ -225,22 +225,22 @@ synchronous clear of its domain.
 =======
 
 Scan uses 16 chains of SDFHx1 flops, each within one clock domain, with
-9,150 flops in all. The four reset synchronizer flops are in no chain. Chain
+9,413 flops in all. The four reset synchronizer flops are in no chain. Chain
 n runs from scan_in[n] to scan_out[n]. The chains are listed below, with the
-lengths of the scan report of the placement of run S6.4.
+lengths of the scan report of the release build (run S13.3).
 
 ===============================  ========  ==========================  ==========
 Chains                           Clock     Route                       Flops each
 ===============================  ========  ==========================  ==========
-0, 2, 5, 7, 10, 12               clk_core  South edge and back         571
-1, 3, 4, 6, 8, 9, 11, 13, 14     clk_core  South edge and back         572
+0 to 6, 8 to 13                  clk_core  South edge and back         589
+7, 14                            clk_core  South edge and back         590
 15                               clk_noc   West edge to east edge      576
 ===============================  ========  ==========================  ==========
 
 Chains 0 to 14 cut the clk_core flops into 15 strips of equal count from west
 to east, in the order of their pins. Chain 15 holds the bus flops. SDFHx1 has
 only an inverted output, and a chain inverts at every flop. A bit shifted
-through 571 flops arrives inverted, and through 572 or 576 flops it arrives
+through 589 flops arrives inverted, and through 590 or 576 flops it arrives
 true.
 
 The chains are stitched after placement by location, and the RTL ties

@@ -747,7 +747,7 @@ listed below.
 ========  ========  ===========  ================  ================
 Chains    Clock     Flops each   Scan in           Scan out
 ========  ========  ===========  ================  ================
-0 to 14   clk_core  571 or 572   scan_in[14:0]     scan_out[14:0]
+0 to 14   clk_core  589 or 590   scan_in[14:0]     scan_out[14:0]
 15        clk_noc   576          scan_in[15]       scan_out[15]
 ========  ========  ===========  ================  ================
 

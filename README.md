@@ -20,22 +20,21 @@ M7 straps in pink. Its placement, coloured by unit with the macros labelled
 and the grid shown, is in doc/mpv_placed.png (run S7.6). The VDD drop map in
 doc/mpv_ir.png is that of run S11.1 (6.26%).
 
-**Status: release 1.2, SIGNOFF OPEN, not signed off.** Release 1.2 is the
-build that `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` made from a
-clean checkout of commit d316cf6 with an empty build folder (run S11.1,
-about 4 h on this host). It ended `SIGNOFF OPEN mpv (not signed off): 26
-passed; open: ir, goals`. The two open items stand in signoff/pending with
-their figures and causes: the static IR drop (6.26% on VDD and 6.17% on VSS
-at 108.5 mW against 3%) and the own power goal (108.48 mW against 95 mW).
-Setup (+12.5 ps), hold (+2.1 ps at FF), port-register skew, clock slew,
-slew, capacitance and fanout are met at every corner in both modes, and
-lock, bench, gatesim, coverage, mutants, equivalence, structure, crossings,
-routing (no marker), LVS, DRC, grid, power, macros and the constraint
-checks pass. Every own check passes. `signoff run --release` on the same
-build fails only on those two items (run S11.8: 27 passed; failed: ir,
-goals). The release record is
-doc/release.rst, and the integration notes for the chip team are
-doc/integration.rst.
+**Status: release 1.2 is the last build with a sign-off verdict, and it
+is not signed off.** Release 1.2 is the build that `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` made from a clean checkout of commit
+d316cf6 (run S11.1). It ended `SIGNOFF OPEN mpv (not signed off): 26
+passed; open: ir, goals`, and the target table below gives its figures.
+Main differs from it in the RTL: in_tready and res_tvalid are held low by
+rst_core_n itself, so that no transfer completes in the power-up reset
+(review row R42), and the root table is written from a register. Main's
+flow has release 1.2's defaults, with the ECO setup repair run without
+buffer removal; the repair-cell and XOR fixes after release 1.2 are
+settings that are off (runs/018). The clean build of main's layout is run
+S13.3 (runs/019), and no layout of the mended RTL has a sign-off verdict
+yet. What is open stands in signoff/pending with its figure and cause. The
+release record, with the history of earlier releases, is doc/release.rst;
+the integration notes for the chip team are doc/integration.rst.
 
 Release 1.2 differs from release 1.1 in the routed ECO (only changed nets
 are routed again, the rounds repeat on their own extraction until setup
@@ -52,28 +51,6 @@ S8.1 only: a second clean-checkout build of af82af0's flow on another host
 fitted wire resistance; the kit's gives about 6.28% on such a database
 (run S10.3).
 
-**Work after release 1.2 (not in the release).** Commit ccf5359 builds the
-clock tree with BUFx6f leaf buffers in place of BUFx12 and takes the
-permutation's XOR gates with over 150 ps of slack to the xp5 size after
-the tree; at the tree stage the workload estimate fell from 104.95 to
-100.34 mW and the hold buffers after the tree from 3,773 to 576 (runs
-S11.2 and S11.3). Commit 0bda4d1 routes again, in a session of its own,
-whatever an ECO route leaves: the router's report of a second route in one
-session repeated the first route's markers to the marker (run S11.5). A
-clean-checkout build of ccf5359, resumed at 0bda4d1's ECO after the
-machine's memory ran out in its first ECO route (run S11.4), read 103.49 mW
-at the workload on its second ECO round (XOR gates -4.5 mW, clock tree
--2.2 mW, more repair buffers +1.6 mW), but its five ECO rounds left setup
-at -5.3 ps on 2 ingress endpoints and the flow stopped, so the fixes are
-not in a release
-(runs/017, section 9). Commit df2eb5f sets the flow's defaults back to
-release 1.2's tree (BUFx12 leaves, no XOR downsizing; its tree stage
-repeats S11.1's exactly) and keeps the two fixes as settings,
-`CTS_LEAF_BUFFER` and `XOR_DOWNSIZE_SLACK_PS` in flow/config.mk. No clean
-build of main after release 1.2 was made.
-A fourth grid attempt (ring pitch 3.3 um, run S11.7) cut the estimated
-drop by a tenth but routed with more markers, and is not in the flow.
-
 **Repeatability.** On one host, at a fixed `NUM_THREADS`, every stage
 repeats exactly: two detailed routes of the same global route gave a
 bit-identical database (run S9.3). Between hosts, synthesis, placement,
@@ -84,12 +61,14 @@ library changed nothing on this host (run S9.4), so the cause is not the
 math routines' processor dispatch, and it was not found. Figures after
 detailed routing are therefore those of the host that made them.
 
-**RTL.** The RTL was frozen at commit 1bbacb2. One change followed, justified
-by the power report of run S4.13: each SRAM clock is gated by its chip
-enable (commit defdb1a), which took the SRAM power from 63 to 42.1 mW.
-Assertions that no queue entry is written without a push for it were added
-at commit 0c7ee05. The outline is final: die 287.28 x 143.64 um
-(41,265 um2), core 282.96 x 139.32 um, 45.95% starting utilization.
+**RTL.** The RTL was frozen at commit 1bbacb2. Three changes followed:
+each SRAM clock is gated by its chip enable (commit defdb1a, from the power
+report of run S4.13, SRAM power 63 to 42.1 mW), assertions that no queue
+entry is written without a push for it (commit 0c7ee05), and the power-up
+handshake mend with the root table's write register (commits 953c5ae to
+e2b53cb, runs/019). The outline stays as frozen: die 287.28 x 143.64 um
+(41,265 um2), core 282.96 x 139.32 um, 46.18% starting utilization with
+the mend.
 
 ## Targets
 
