@@ -115,4 +115,49 @@ error limit first.
 Run S13.3 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a
 clean checkout of commit 35a358b with an empty build folder, in the flow's
 defaults (release 1.2's, with the ECO setup repair without buffer
-removal).
+removal). Its stage figures::
+
+    slack: 5_2_post_cts   clk_core  setup  slow       14.9         0.0      0
+    slack: 6_1_groute     clk_core  setup  slow     -225.2     -3503.9     89
+    slack: 6_2_droute     clk_core  setup  slow     -196.9     -2452.2     77
+    slack: 6_4_repaired   clk_core  setup  slow       15.8         0.0      0
+    gate: final        func  setup  slow         10.8 ps      0 ends
+    gate: final        func  hold   fast          0.6 ps      0 ends
+    gate: final shift met
+
+The worst routed path ran from a ring stage register (SDFHx1, 62 fF on
+four loads, 443 ps to the next XOR input) into the root compare's status
+bit. One ECO round met the flow's gate in both modes. The sign-off run
+ended::
+
+    FAIL  slack        34 of 36 items passed
+          fail hold/func/FF: -0.001611 ns (at least 0), pt_in[70] to u_passthru.bus_stage1[70]$_SDFF_PN0_/D; 4 of 20024 endpoints miss, by 0.0036 ns in all
+    SIGNOFF FAIL mpv (not signed off): 25 passed; failed: slack; open: ir, goals
+
+The figures are listed below against release 1.2.
+
+==============================  =====================  =====================
+Figure                          Release 1.2 (S11.1)    S13.3
+==============================  =====================  =====================
+Setup, worst, SS                +12.5 ps               +10.8 ps
+Hold, worst, FF                 +2.1 ps                -1.6 ps (4 endpoints)
+Port-register skew, SS          43.0 ps clk_core       49.0 ps (limit 46.9)
+Clock slew at register pins     40.9 ps                21.4 ps
+Workload power, TT              108.48 mW              108.06 mW
+Drop, VDD / VSS                 6.26% / 6.17%          6.40% / 6.19%
+Synthesized cells               49,327                 49,875
+Placed cells                    60,913                 60,310
+Wire length                     1.05 m                 1.05 m
+Router markers, DRC windows     0, clean on 87         0, clean on 87
+==============================  =====================  =====================
+
+The hold miss is the input-port class of runs/018 section 3: the four
+pt_in bits enter bus stage 1 with a minimum input delay of 0 ps from the
+clock mean, and the flow's own gate read the fast corner at +0.6 ps on
+another endpoint, so its 2 ps gap to signoff's reading was not covered by
+the ECO's hold margin. The port-register skew figure is signoff's
+port_skew_ns, 49.0 ps, while its clocks check, which judges the port
+registers, passed; how the two relate was not read. Every other check passed, crossings and gatesim
+among them (the excerpt is runs/excerpts/s13_3_signoff.txt). The block is
+not released: the hold miss needs an ECO round with a larger hold margin
+on the bus inputs, which was not run.

@@ -121,6 +121,7 @@ S12.7  b7042e0  formal     n/a                     n/a            n/a     n/a   
 S12.8  9361a7b  views      met (round 4 gate)      0              met     0         n/a     n/a        n/a         n/a     018_repair_cells_power.rst
 S13.1  953c5ae  placement  n/a                     n/a            n/a     n/a       n/a     n/a        n/a         53,653  019_powerup_handshake.rst
 S13.2  cbfde67  placement  n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     019_powerup_handshake.rst
+S13.3  35a358b  signoff    +10.8 (func SS)         0              -1.6    0         0       6.40%      9,525       49,875  019_powerup_handshake.rst
 S13.4  35a358b  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     019_powerup_handshake.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
@@ -288,5 +289,8 @@ tree stage and cut off in ECO round 3. Their build folders were lost with
 a change of machine, and their figures are those read from the logs during
 the runs (runs/018). S13.1 and S13.2 are builds of the power-up mend's first
 two forms, stopped after placement, where signoff's crossing check alone
-was run on the placed netlist. S13.4 runs the bench, make check-powerup and
-the four-state reset check on the RTL before and after the mend.
+was run on the placed netlist. S13.3 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 35a358b with an empty build folder; it ended SIGNOFF
+FAIL on a hold miss of 1.6 ps at FF, with ir and goals open. S13.4 runs the
+bench, make check-powerup and the four-state reset check on the RTL before
+and after the mend.

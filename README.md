@@ -20,21 +20,26 @@ M7 straps in pink. Its placement, coloured by unit with the macros labelled
 and the grid shown, is in doc/mpv_placed.png (run S7.6). The VDD drop map in
 doc/mpv_ir.png is that of run S11.1 (6.26%).
 
-**Status: release 1.2 is the last build with a sign-off verdict, and it
-is not signed off.** Release 1.2 is the build that `make signoff
-NUM_THREADS=8 SIGNOFF_ARGS=--record` made from a clean checkout of commit
-d316cf6 (run S11.1). It ended `SIGNOFF OPEN mpv (not signed off): 26
-passed; open: ir, goals`, and the target table below gives its figures.
-Main differs from it in the RTL: in_tready and res_tvalid are held low by
-rst_core_n itself, so that no transfer completes in the power-up reset
-(review row R42), and the root table is written from a register. Main's
-flow has release 1.2's defaults, with the ECO setup repair run without
-buffer removal; the repair-cell and XOR fixes after release 1.2 are
-settings that are off (runs/018). The clean build of main's layout is run
-S13.3 (runs/019), and no layout of the mended RTL has a sign-off verdict
-yet. What is open stands in signoff/pending with its figure and cause. The
-release record, with the history of earlier releases, is doc/release.rst;
-the integration notes for the chip team are doc/integration.rst.
+**Status: not signed off; no release from main's layout yet.** Main
+differs from release 1.2 in the RTL: in_tready and res_tvalid are held low
+by rst_core_n itself, so that no transfer completes in the power-up reset
+(review row R42), and the root table is written from a register. Its flow
+has release 1.2's defaults, with the ECO setup repair run without buffer
+removal; the repair-cell and XOR fixes after release 1.2 are settings that
+are off (runs/018). `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` from
+a clean checkout of commit 35a358b with an empty build folder (run S13.3,
+runs/019) ended `SIGNOFF FAIL mpv (not signed off): 25 passed; failed:
+slack; open: ir, goals`. The miss is hold at FF, -1.6 ps on 4 of 20,024
+endpoints (pt_in to bus stage 1); setup is +10.8 ps, power 108.06 mW, the
+drop 6.40% on VDD, placed cells 60,310, and every other check, gatesim and
+crossings among them, passes. No ECO patch or metal change is used: the
+layout is a whole run of the flow. Main's later commits change documents
+and records only. Release 1.2 (run S11.1, commit d316cf6, `SIGNOFF OPEN:
+ir, goals`) is the last release, and the target table below gives its
+figures. What is open stands in signoff/pending with its figure and cause.
+The release record, with the history of earlier releases, is
+doc/release.rst; the integration notes for the chip team are
+doc/integration.rst.
 
 Release 1.2 differs from release 1.1 in the routed ECO (only changed nets
 are routed again, the rounds repeat on their own extraction until setup
