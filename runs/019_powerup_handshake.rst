@@ -158,6 +158,10 @@ another endpoint, so its 2 ps gap to signoff's reading was not covered by
 the ECO's hold margin. The port-register skew figure is signoff's
 port_skew_ns, 49.0 ps, while its clocks check, which judges the port
 registers, passed; how the two relate was not read. Every other check passed, crossings and gatesim
-among them (the excerpt is runs/excerpts/s13_3_signoff.txt). The block is
+among them (the excerpt is runs/excerpts/s13_3_signoff.txt). Every own
+check passed (runs/excerpts/s13_3_own_checks.txt): scan shift through 16
+chains of 9,413 flops, the four-state reset check on the RTL and the final
+netlist with both handshakes low from edge E, latency (28 cycles) and the
+views (941 signal ports). The block is
 not released: the hold miss needs an ECO round with a larger hold margin
 on the bus inputs, which was not run.

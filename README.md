@@ -12,13 +12,13 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of release 1.2 (run S11.1), written by
+The picture is the routed design of run S13.3 (commit 35a358b), written by
 `flow/finish.tcl`: node queues upright against the north edge, the root
 table north of the sibling FIFO, the sibling FIFO against the south edge,
 index queues in the west corners, the permutation ring east of the macros,
 M7 straps in pink. Its placement, coloured by unit with the macros labelled
 and the grid shown, is in doc/mpv_placed.png (run S7.6). The VDD drop map in
-doc/mpv_ir.png is that of run S11.1 (6.26%).
+doc/mpv_ir.png is that of run S13.3 (6.40%), drawn by scripts/ir_map.py.
 
 **Status: not signed off; no release from main's layout yet.** Main
 differs from release 1.2 in the RTL: in_tready and res_tvalid are held low
