@@ -6,7 +6,7 @@ source flow/eco_setup.tcl
 
 load_route_stage 6_2_droute
 set ::clock_tree_built 1
-read_constraints
+read_constraints_on_spef $build_dir/6_2_droute.spef
 set_repair_cells
 
 set_eco_routing_layers
@@ -29,7 +29,7 @@ set stale_nets [move_clock_drivers $report_dir/6_2_droute.clock.txt]
 lappend stale_nets {*}[separate_constant_outputs]
 estimate_parasitics -placement
 spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef $stale_nets
-read_spef $build_dir/6_4_eco_input.spef
+read_route_spef $build_dir/6_4_eco_input.spef
 report_stage_slack 6_4_before
 
 # Slew misses and late port registers on the extracted route. The estimate
@@ -49,7 +49,7 @@ if {$round == 1} {
 }
 estimate_parasitics -placement
 spef_without_nets $build_dir/6_2_droute.spef $build_dir/6_4_eco_input.spef [concat $stale_nets $slew_nets $clock_nets]
-read_spef $build_dir/6_4_eco_input.spef
+read_route_spef $build_dir/6_4_eco_input.spef
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -12,12 +12,9 @@ set ::clock_tree_built 1
 # is repaired again in shift mode. Paths between registers meet hold in
 # both modes alike after the functional repair.
 set ::env(SDC_FUNC) $::env(SDC_SHIFT)
-read_constraints
+read_constraints_on_spef $build_dir/6_4_eco_input.spef 1
 set_repair_cells
 set_eco_routing_layers
-
-estimate_parasitics -placement
-read_spef $build_dir/6_4_eco_input.spef
 report_stage_slack 6_4_shift_before
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source flow/route_setup.tcl
 source flow/clock_taps.tcl
+source flow/parasitics.tcl
 
 proc record_placement {name} {
   upvar 1 $name place
@@ -650,7 +651,7 @@ proc finish_eco_route {drc_report} {
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::build_dir/6_4_eco.spef
-  read_spef $::build_dir/6_4_eco.spef
+  read_route_spef $::build_dir/6_4_eco.spef
   report_stage_slack 6_4_eco_shift
 }
 

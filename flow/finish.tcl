@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/route_setup.tcl
+source flow/parasitics.tcl
 
 # The last ECO round's database, named by make
 load_route_stage $::env(ECO_LAST)
@@ -59,7 +60,7 @@ puts "stage final written"
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_route_spef $build_dir/final.spef
 
 report_stage_slack final
 report_clock_tree final

@@ -59,7 +59,7 @@ $(BUILD_DIR)/6_2_droute.odb: $(STAMP_DIR)/6_droute.sha $(BUILD_DIR)/6_1_groute.o
 # Extraction and timing repair on the routed database
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/6_3_extract.sha: $(STAMP_DIR)/6_droute.sha flow/extract.tcl FORCE
+$(STAMP_DIR)/6_3_extract.sha: $(STAMP_DIR)/6_droute.sha flow/extract.tcl flow/parasitics.tcl FORCE
 	$(call update_stamp)
 
 $(BUILD_DIR)/6_2_droute.spef: $(STAMP_DIR)/6_3_extract.sha $(BUILD_DIR)/6_2_droute.odb
@@ -68,7 +68,7 @@ $(BUILD_DIR)/6_2_droute.spef: $(STAMP_DIR)/6_3_extract.sha $(BUILD_DIR)/6_2_drou
 # Functional repair in one session, then shift-mode hold and the route in
 # another, since one session holds one set of constraints; a route again of
 # what that route left takes a session of its own (flow/eco_reroute.sh)
-$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco_setup.tcl flow/clock_taps.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_reroute.sh $(SDC_SHIFT) FORCE
+$(STAMP_DIR)/6_4_eco.sha: $(STAMP_DIR)/6_3_extract.sha flow/eco_setup.tcl flow/clock_taps.tcl flow/parasitics.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_reroute.sh $(SDC_SHIFT) FORCE
 	$(call update_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $(BUILD_DIR)/6_2_droute.spef
@@ -84,7 +84,7 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/6_4_eco.sha $(BUILD_DIR)/6_2_droute.odb $
 ECO_MAX_ROUNDS ?= 5
 export ECO_MAX_ROUNDS
 
-$(STAMP_DIR)/6_4_eco_last.sha: $(STAMP_DIR)/6_4_eco.sha flow/eco_rounds.sh flow/timing_gate.sh flow/timing_gate.tcl FORCE
+$(STAMP_DIR)/6_4_eco_last.sha: $(STAMP_DIR)/6_4_eco.sha flow/eco_rounds.sh flow/timing_gate.sh flow/timing_gate.tcl flow/parasitics.tcl FORCE
 	$(call update_stamp,$(ECO_MAX_ROUNDS))
 
 $(BUILD_DIR)/6_4_eco_last.odb: $(STAMP_DIR)/6_4_eco_last.sha $(BUILD_DIR)/6_4_eco.odb
@@ -93,7 +93,7 @@ $(BUILD_DIR)/6_4_eco_last.odb: $(STAMP_DIR)/6_4_eco_last.sha $(BUILD_DIR)/6_4_ec
 ECO_LAST = 6_4_eco_last
 export ECO_LAST
 
-$(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/$(ECO_LAST).sha flow/finish.tcl flow/timing_gate.sh flow/timing_gate.tcl FORCE
+$(STAMP_DIR)/6_5_final.sha: $(STAMP_DIR)/$(ECO_LAST).sha flow/finish.tcl flow/parasitics.tcl flow/timing_gate.sh flow/timing_gate.tcl FORCE
 	$(call update_stamp,$(ECO_LAST))
 
 # The hand-off files are removed again when the final route misses setup or

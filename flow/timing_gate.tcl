@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/route_setup.tcl
+source flow/parasitics.tcl
 
 # GATE_STAGE names the database and SPEF, GATE_MODE the constraints
 set stage $::env(GATE_STAGE)
@@ -15,8 +16,7 @@ if {$mode eq "shift"} {
 
 load_route_stage $stage
 set ::clock_tree_built 1
-read_constraints
-read_spef $build_dir/$stage.spef
+read_constraints_on_spef $build_dir/$stage.spef
 
 # ----------------------------------------------------------------------------
 # Worst slack and failing endpoints at every corner
