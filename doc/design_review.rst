@@ -15,7 +15,8 @@ that covers it. Rows R16 to R20 were found on a second reading of the plan,
 rows R21 to R27 in the first routed signoff, rows R28 to R30 in the
 routed ECO runs, rows R31 to R36 in a second clean build of release
 1.1, rows R37 to R41 in the repair-cell and power work after release 1.2,
-and row R42 in a power-up simulation from random and all-ones states.
+row R42 in a power-up simulation from random and all-ones states, and row
+R43 in the sign-off of that mend's layout.
 Section numbers refer to the design specification unless the interface
 specification is named.
 A run name is a run of the testbench ``mpv_tb``.
@@ -519,3 +520,18 @@ A run name is a run of the testbench ``mpv_tb``.
        all-ones starts on both netlists; make check-powerup runs the RTL
        from random and all-ones starts; the four-state reset check holds
        both outputs at 0 from the first edge (run S13.4).
+   * - R43
+     - The flow's routed sessions read the SDC before the extracted SPEF,
+       so each clock's port budgets counted from a reference register
+       chosen on placement estimates, and a SPEF read without -corner left
+       the fast corner's clock arrivals 6 ps off. The flow's gate read
+       pt_in hold at FF 11 ps better than sign-off, met, and sign-off
+       failed it by 1.6 ps on four endpoints (run S13.3).
+     - Serious
+     - Routed sessions read the SPEF at each corner before the SDC and
+       again after it, as sign-off does (flow/parasitics.tcl, commit
+       68d1839). The integration notes, section 5, tell a top to read the
+       block's SPEF before its SDC.
+     - The timing gate so written failed on S13.3's layout with sign-off's
+       four endpoints (run S14.0); the ECO of run S14.1 repaired them and
+       sign-off's slack check passed.

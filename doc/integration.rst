@@ -106,8 +106,9 @@ Stack set-up      stack.tcl                           The script that writes the
 
 The kit has one set of extraction rules, which serves every corner. Both SDC
 files source the sign-off tool's at_mean_arrival procedure
-(/opt/signoff/sdc.tcl), which must be present wherever they are read. The run
-records list no run of ``make views`` yet.
+(/opt/signoff/sdc.tcl), which must be present wherever they are read. The
+views of release 1.3 were written by ``make views`` within ``make signoff``
+in run S14.1.
 
 An integrator runs three targets. ``make stack`` writes the technology files.
 ``make views`` writes the views above. ``make signoff`` runs the whole
@@ -184,6 +185,15 @@ Ingress, result, rst_core_n and chains 0 to 14 count from clk_core, and the
 bus, rst_noc_n and chain 15 from clk_noc. With the synchronizers bypassed the
 reset ports are timed as synchronous inputs.
 
+Each clock's budgets count from one register, the one nearest the mean
+clock arrival (at_mean_arrival), chosen from the arrivals that the timing
+session has when the SDC is read. A session that times the block from its
+netlist therefore reads the block's SPEF at every corner before the SDC,
+and again after it so that the SDC's set_load reaches the nets. Read after
+the SDC, the SPEF left the reference on unextracted wires, and on the
+layout of run S13.3 pt_in hold at FF read 11 ps better than sign-off's
+(runs/020).
+
 6. Resets
 =========
 
@@ -227,7 +237,7 @@ synchronous clear of its domain.
 Scan uses 16 chains of SDFHx1 flops, each within one clock domain, with
 9,413 flops in all. The four reset synchronizer flops are in no chain. Chain
 n runs from scan_in[n] to scan_out[n]. The chains are listed below, with the
-lengths of the scan report of the release build (run S13.3).
+lengths of the scan report of the release build (run S14.1).
 
 ===============================  ========  ==========================  ==========
 Chains                           Clock     Route                       Flops each
@@ -305,9 +315,10 @@ half of the M7 tracks, or feeds inside the die, which need a layer above M7
 
 Release 1.1's drop figures (7.13% and 7.01%) took the flow's fitted wire
 resistance, which stood in its final database, in place of the kit's
-sheet resistance (run S10.3). Release 1.2 writes the kit's resistance
-into the final database and reads 6.26% on VDD and 6.17% on VSS at
-108.5 mW (run S11.1): 43.8 mV, about twice the block's 21 mV. A fourth
+sheet resistance (run S10.3). Since release 1.2 the kit's resistance is
+written into the final database. Release 1.3 reads 6.40% on VDD and 6.19%
+on VSS at 108.08 mW (run S14.1): 44.8 mV, about twice the block's 21 mV
+(release 1.2: 6.26% and 6.17%, run S11.1). A fourth
 grid attempt, the M7 pairs that the cap leaves put over the ring, was
 estimated a tenth lower and is not in the flow (run S11.7). The chip grid
 should therefore plan for the block's own drop of about 44 mV at the
@@ -350,58 +361,62 @@ as their LEF pins.
 10. Sign-off state
 ==================
 
-The block is not signed off. Release 1.2 is the build that ``make
-signoff`` made from a clean checkout of commit d316cf6 (run S11.1). It
-ended SIGNOFF OPEN: 26 checks pass, and ir and the own power goal are
-open; every own check passes. The state of every check is listed below
-with the run that gave its figure. The runs are described in the run
-records.
+The block is not signed off. Release 1.3 is the build that ``make
+signoff`` made with the checkout at commit 68d1839 (run S14.1), restarted
+at extraction on the build of run S13.3, whose earlier stages have the same
+inputs; run S14.2 is the same command from a clean checkout (doc/release.rst,
+section 3). It ended SIGNOFF OPEN: 26 checks pass, and ir and the own goals
+(power, placed cells) are open; every own check passes. The state of every
+check is listed below with the run that gave its figure. The runs are
+described in the run records.
 
 The figures after detailed routing are those of that build and host. A
 detailed route repeats exactly on one host at a fixed thread count, but
-not between hosts (runs S9.0 and S9.1). The flow of release 1.2 repeats
-its ECO rounds on its own extraction until setup and hold are met in both
-modes, and fails rather than write views from a route that misses them,
-so a rebuild on another host ends met or fails; its figures can differ
-from S11.1's by a few ps.
+not between hosts (runs S9.0 and S9.1). The flow repeats its ECO rounds on
+its own extraction until setup and hold are met in both modes, and fails
+rather than write views from a route that misses them, so a rebuild on
+another host ends met or fails; its figures can differ from S14.1's by a
+few ps.
 
 =====================================  ==================  ==========================================  ===========  ===========
 Check                                  Limit               Figure                                      Run          State
 =====================================  ==================  ==========================================  ===========  ===========
-Setup, both clocks, both modes         WNS >= 0            +12.5 ps on clk_core at SS                  S11.1        Met
-Hold, every corner, both modes         WNS >= 0            +2.1 ps at FF, +12.7 ps at TT, +24.5 ps     S11.1        Met
+Setup, both clocks, both modes         WNS >= 0            +10.6 ps on clk_core at SS                  S14.1        Met
+Hold, every corner, both modes         WNS >= 0            +1.1 ps at FF, +12.7 ps at TT, +25.3 ps     S14.1        Met
                                                            at SS
-Port registers from the clock mean     46.9 ps clk_core,   43.0 ps clk_core, 21.7 ps clk_noc at SS     S11.1        Met
+Port registers from the clock mean     46.9 ps clk_core,   37.4 ps clk_core, 20.6 ps clk_noc at SS     S14.1        Met
                                        41.7 ps clk_noc
-Clock slew, register clock pins        60 ps at TT         40.9 ps                                     S11.1        Met
-Slew, every corner                     320 ps              No miss, worst 286.4 ps at SS               S11.1        Met
-Capacitance and fanout                 Liberty limits      No miss                                     S11.1        Met
-Workload power                         95 mW (own goal)    108.48 mW at TT                             S11.1        Open
-Static IR drop per rail                3% of 0.7 V         6.26% on VDD and 6.17% on VSS at 108.5 mW,  S11.1        Open
-                                                           worst at (185.8, 77.0) um
-Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S11.1        Met
+Clock slew, register clock pins        60 ps at TT         21.9 ps                                     S14.1        Met
+Slew, every corner                     320 ps              No miss, worst 311.3 ps at SS               S14.1        Met
+Capacitance and fanout                 Liberty limits      No miss                                     S14.1        Met
+Workload power                         95 mW (own goal)    108.08 mW at TT                             S14.1        Open
+Placed cells                           55,200 (own goal)   60,299                                      S14.1        Open
+Static IR drop per rail                3% of 0.7 V         6.40% on VDD and 6.19% on VSS at            S14.1        Open
+                                                           108.08 mW, worst at (185.9, 77.5) um
+Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S14.1        Met
                                        of M6 and M7
-Global-route overflow                  0                   0 on the clocked design                     S11.1        Met
-Detailed route                         Clean               No marker (signoff's router check)          S11.1        Met
-DRC                                    Clean               Clean on 87 of the 435 windows              S11.1        Met on the
+Global-route overflow                  0                   0 on the clocked design                     S13.3        Met
+Detailed route                         Clean               No marker (signoff's router check)          S14.1        Met
+DRC                                    Clean               Clean on 87 of the 435 windows              S14.1        Met on the
                                                                                                                     sampled
                                                                                                                     windows
-LVS                                    Clean               Passes                                      S11.1        Met
-Starting utilization                   46%                 45.95%                                      S6.4         Met
-Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.22%     S11.1        Met
+LVS                                    Clean               Passes                                      S14.1        Met
+Starting utilization                   46%                 46.18%                                      S14.1        Met
+Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.23%     S14.1        Met
                                                            of branches, 29 of 30 and 19 of 20 mutants
-Gate-level simulation                  Pass                24 of 24, both netlists                     S11.1        Met
-Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S11.1        Met
-Scan shift through all 16 chains       Pass                9,150 flops on the final netlist            S11.1        Met
-Four-state reset                       No unknown control  RTL and final netlist pass                  S11.1        Met
+Gate-level simulation                  Pass                24 of 24, both netlists                     S14.1        Met
+Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S14.1        Met
+Scan shift through all 16 chains       Pass                9,413 flops on the final netlist            S14.1        Met
+Four-state reset                       No unknown control  RTL and final netlist pass                  S14.1        Met
                                        output
-Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S11.1        Met
-Throughput ratio                       1.05                1.0259                                      S11.1        Met
-Views agree                            Pass                941 signal ports and 2 supplies agree       S11.1        Met
+Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S14.1        Met
+Throughput ratio                       1.05                1.0259                                      S14.1        Met
+Views agree                            Pass                941 signal ports and 2 supplies agree       S14.1        Met
 =====================================  ==================  ==========================================  ===========  ===========
 
 The Liberty models leave out the constraints' timing derates. A top that
 applies no derate of its own therefore reads the setup and hold checks of
-in_tvalid 9 to 22 ps smaller and the clock-to-output arc of res_tvalid 23
-to 40 ps shorter than the block's own report, from FF to SS (model_check_CORNER.txt in the views, run S11.1).
+in_tvalid 10 to 22 ps smaller and the clock-to-output arc of res_tvalid 24
+to 40 ps shorter than the block's own report, from FF to SS
+(model_check_CORNER.txt in the views, run S14.1).
 Without the derates on both sides, model and block agree within 0.8 ps.

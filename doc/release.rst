@@ -1,64 +1,69 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Release 1.2 of mpv
+.. release.rst  Release 1.3 of mpv
 .. ----------------------------------------------------------------------------
 
 =========================================
-Ribwort-MPV verifier slice: release 1.2
+Ribwort-MPV verifier slice: release 1.3
 =========================================
 
 1. Release
 ==========
 
-Release 1.2 of ``mpv`` is the full-size design, synthesized from the RTL
-frozen at commit 1bbacb2 with the SRAM clock gates of commit defdb1a, and
-placed, clocked, routed and repaired by the flow of commit d316cf6. The
-release build was made by ``make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record`` from a clean checkout of that commit with no build
-folder (run S11.1, runs/017_power_at_causes.rst). The block is not signed
-off: the static IR drop and the own power goal stay open.
+Release 1.3 of ``mpv`` is the full-size design, synthesized from the RTL
+frozen at commit 1bbacb2 with the SRAM clock gates of commit defdb1a and the
+power-up handshake mend of commits 953c5ae to e2b53cb, and placed, clocked,
+routed and repaired by the flow of commit 68d1839. The release build is run
+S14.1: ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` with the
+checkout at 68d1839 on the build folder of run S13.3, the clean build of
+commit 35a358b. The stage stamps hash their inputs' content, and 68d1839
+changed only the inputs of extraction and the later stages, so S14.1
+restarted at extraction on S13.3's detailed route (runs/020). Run S14.2 is
+the same command from a clean checkout of 68d1839 with an empty build folder
+(section 3). The block is not signed off: the static IR drop and the own
+goals stay open.
 
-What changed since release 1.1 (run S8.1, commit af82af0):
+What changed since release 1.2 (run S11.1, commit d316cf6):
 
-* Routed ECO: each round routes again only the nets that it changes, the
-  rounds repeat on their own extraction until setup and hold are met in
-  both modes at every corner (at most five), and the flow fails instead of
-  writing a GDS or view when the last round misses (runs/015). Late clock
-  leaves move in round 1 only; a route that stops on DRT-1231 is tried
-  again with the named pins' nets and their neighbours' wires removed; the
-  nets of markers that a route leaves are routed again (runs/016). In
-  S11.1 the rounds met extracted timing after two rounds.
-* Scan chains are ordered by clock leaf after the tree, and setup is
-  repaired at global route with a 10 ps margin.
-* The final database carries the kit's wire and cut resistance, which
-  signoff's drop check reads; release 1.1's drop had taken the flow's
-  fitted estimate (section 5).
+* Power-up handshake: in_tready and res_tvalid are ANDed with the rst_core_n
+  port through two AND2x2 kit cells, so that no transfer completes while the
+  port is low, from the first edge of the power-up reset; the root table is
+  written from a register one cycle after the take (review row R42,
+  runs/019). The 263 flops of that register are in the scan chains (9,413
+  flops), and the outline stays as frozen by CORE_ROWS = 516.
+* Routed timing reads the extracted SPEF at each corner before the SDC and
+  again after it, as sign-off does. The port budgets count from a reference
+  register chosen from the arrivals at the time the SDC is read; chosen on
+  placement estimates, the flow's gate read pt_in hold at FF 11 ps
+  optimistic, and run S13.3 failed sign-off's hold by 1.6 ps (runs/020).
+* The ECO setup repair runs without buffer removal, which crashed the
+  resizer in run S12.1 (runs/018). The repair-cell and XOR fixes tried after
+  release 1.2 are settings that are off.
 
-Release 1.2 against release 1.1:
+Release 1.3 against release 1.2:
 
 ==============================  ==========================  ==========================
-Figure                          Release 1.1 (S8.1)          Release 1.2 (S11.1)
+Figure                          Release 1.2 (S11.1)         Release 1.3 (S14.1)
 ==============================  ==========================  ==========================
-Verdict of ``make signoff``     OPEN: ir                    OPEN: ir, goals
-Setup, worst, SS                +16.6 ps                    +12.5 ps
-Hold, worst, FF                 +5.5 ps                     +2.1 ps
-Port-register skew, SS          34.8 ps clk_core            43.0 ps clk_core
-Clock slew at register pins     23.7 ps                     40.9 ps
-Workload power, TT              108.6 mW                    108.48 mW
-Drop, VDD / VSS                 7.13% / 7.01% (fitted R)    6.26% / 6.17% (kit's R)
-Placed logic cells              62,109                      60,913
+Verdict of ``make signoff``     OPEN: ir, goals             OPEN: ir, goals
+Setup, worst, SS                +12.5 ps                    +10.6 ps
+Hold, worst, FF                 +2.1 ps                     +1.1 ps
+Port-register skew, SS, func    43.0 ps clk_core            37.4 ps clk_core
+Clock slew at register pins     40.9 ps                     21.9 ps
+Workload power, TT              108.48 mW                   108.08 mW
+Drop, VDD / VSS                 6.26% / 6.17%               6.40% / 6.19%
+Synthesized cells               49,327                      49,875
+Placed logic cells              60,913                      60,299
+Scan flops                      9,150                       9,413
 Wire length                     1.05 m                      1.05 m
 Own checks                      all pass                    all pass
 ==============================  ==========================  ==========================
-
-The power goal (power_mw at most 95 mW) was added to the configuration
-after release 1.1, so release 1.1 had no goals item open.
 
 2. Hand-off
 ===========
 
 ``make views`` writes the hand-off into build/mpv/views from the final
-routed database of the last ECO round (the second in run S11.1). The files are listed below, and
-the integration notes give how each is made and read.
+routed database of the last ECO round (the first in run S14.1). The files
+are listed below, and the integration notes give how each is made and read.
 
 ========================================  ===========================================================
 File                                      Contents
@@ -82,46 +87,52 @@ mpv.pins, stack.tcl                       Pin order, and the script that writes 
 ``make check-views`` found 941 signal ports and the two supplies in
 agreement across the abstract, both netlists, the three models and the
 pin order, with every pin on the edge and layer that the pin order gives
-(run S11.1).
+(run S14.1).
 
 3. Verdict
 ==========
 
-The outcome of the release runs is listed below. Both read the build of
-run S11.1.
+The outcome of the release runs is listed below.
 
 ======  ============================================  ==============================================
 Run     Command                                       Outcome
 ======  ============================================  ==============================================
-S11.1   ``make signoff NUM_THREADS=8                  SIGNOFF OPEN: 26 checks pass, ir and goals
-        SIGNOFF_ARGS=--record`` from a clean          are open; every own check passes
-        checkout of d316cf6
-S11.8   ``signoff run signoff/mpv.toml --release``    SIGNOFF FAIL: 27 checks pass (the record
-                                                      check among them), and ir and goals fail
-                                                      under the release bars
+S14.1   ``make signoff NUM_THREADS=8                  SIGNOFF OPEN: 26 checks pass, ir and goals
+        SIGNOFF_ARGS=--record``, checkout at          are open; every own check passes
+        68d1839, restarted at extraction on
+        S13.3's build
+S14.2   The same from a clean checkout of 68d1839     not finished when this record was written
+        with an empty build folder
+S14.3   ``signoff run signoff/mpv.toml --release``    not finished when this record was written
+        on S14.1's build
 ======  ============================================  ==============================================
 
 4. Open items
 =============
 
-The open items are listed below with their figures from run S11.1 and
+The open items are listed below with their figures from run S14.1 and
 what limits them.
 
 ===========  ==========================================  ==================================================
 Check        Figure                                      Cause
 ===========  ==========================================  ==================================================
-ir           6.26% on VDD, 6.17% on VSS at 108.5 mW      Feeds only at the north and south strap ends,
-             against 3%, worst at wire1723 at the        with M7 at 23.15% of its tracks; the ring draws
-             ring's west edge (185.8, 77.0) um           its power over the full height between them.
+ir           6.40% on VDD, 6.19% on VSS at 108.08 mW     Feeds only at the north and south strap ends,
+             against 3%, worst at wire7754 at the        with M7 at 23.15% of its tracks; the ring draws
+             ring's west edge (185.9, 77.5) um           its power over the full height between them.
                                                          Four attempts are recorded (runs/011, runs/017):
                                                          the M7 left under the 25% cap takes about a
                                                          tenth off the drop, so 3% needs about half the
                                                          power or feeds inside the die.
-goals        power_mw 108.48 mW against the own goal     SRAMs 42.1 mW (36 of them the specification's
+goals        power_mw 108.08 mW against the own goal     SRAMs 42.1 mW (36 of them the specification's
              of 95 mW                                    fixed 4 mW each), registers 20.1, logic 27.1,
                                                          clock tree 9.2, wire buffers 7.4, hold buffers
-                                                         2.3 (runs/016). Two fixes after the release
-                                                         (clock leaves, XOR sizes) are in runs/017.
+                                                         2.3 (runs/016, release 1.2's build). Two fixes
+                                                         after release 1.2 (clock leaves, XOR sizes) are
+                                                         in runs/017 and are off.
+goals        placed_cells 60,299 against 55,200          49,875 synthesized cells and about 10,400
+                                                         repair and tree cells: port, clock, hold, wire
+                                                         and slew buffers (counted by cause on release
+                                                         1.2's build in runs/018)
 ===========  ==========================================  ==================================================
 
 The select mutant of load_right (mutant 100) has no test that catches it:
@@ -130,7 +141,25 @@ bench run takes (the pair-shape checker, run S8.3). The property proof on
 smtbmc and z3 (make check-formal, run S9.5) holds to depth 16, but its
 induction was undecided after 30 minutes, so it is not proven equivalent.
 
-5. Corrections to release 1.1
+The flow's timing gate, reading the parasitics as sign-off does, gave
+the worst hold at FF as +1.1 ps on the skid buffer into the sibling FIFO's
+write data, as sign-off did; the ECO's hold margin of 5 ps is the flow's
+reading on the placement estimate of the changed nets, and the route took
+up to 4 ps of it. Hold at FF has 1.1 ps left.
+
+5. Earlier releases
+===================
+
+Release 1.2 (run S11.1, commit d316cf6) ended SIGNOFF OPEN on ir and goals
+with setup +12.5 ps and hold +2.1 ps, and its ``--release`` run (S11.8)
+failed ir and goals under the release bars. It had the power-up handshake
+defect of review row R42: in the first two clk_core edges of the power-up
+reset, in_tready and res_tvalid followed the power-up state of their
+registers, so a sink that held res_tready high could take a result word
+that no batch had made. Release 1.1 (run S8.1, commit af82af0) ended OPEN on
+ir alone; it predates the power goal.
+
+6. Corrections to release 1.1
 =============================
 
 Release 1.1's verdict is that of one route, not of its commit. A second
@@ -155,11 +184,11 @@ again with the kit's resistance, the routed database of run S9.6, whose
 placement, tree and global route repeat S8.1's, gave 6.28% and 6.21% (run S10.3, run record 016_eco_convergence_power). Release 1.1's
 drop is therefore overstated by about 0.85 points; it still exceeds 3%.
 
-6. What was not run
+7. What was not run
 ===================
 
-The DRC deck ran on its 87 sampled windows of 435. The clean checkout of
-run S11.1 lay beside the locked limits, and the lock check passed there.
+The DRC deck ran on its 87 sampled windows of 435. The checkout of run
+S14.1 lay beside the locked limits, and the lock check passed there.
 The asap7 kit has no LVS deck: signoff traced the GDS's metal and vias to
 the cells' pins and extracted no device. The abstract and
 the timing models were not tried in a top-level flow, and the timing

@@ -151,17 +151,17 @@ Wire length                     1.05 m                 1.05 m
 Router markers, DRC windows     0, clean on 87         0, clean on 87
 ==============================  =====================  =====================
 
-The hold miss is the input-port class of runs/018 section 3: the four
-pt_in bits enter bus stage 1 with a minimum input delay of 0 ps from the
-clock mean, and the flow's own gate read the fast corner at +0.6 ps on
-another endpoint, so its 2 ps gap to signoff's reading was not covered by
-the ECO's hold margin. The port-register skew figure is signoff's
+The hold miss is on four pt_in bits into bus stage 1, with a minimum input
+delay of 0 ps from the clock mean; the flow's own gate read the fast
+corner at +0.6 ps on another endpoint. Its cause was found in run S14.0
+(runs/020): the flow read the SDC before the extracted SPEF, so the
+budgets' reference register was chosen on placement estimates, and the
+flow read these endpoints 11 ps better than sign-off. The port-register skew figure is signoff's
 port_skew_ns, 49.0 ps, while its clocks check, which judges the port
 registers, passed; how the two relate was not read. Every other check passed, crossings and gatesim
 among them (the excerpt is runs/excerpts/s13_3_signoff.txt). Every own
 check passed (runs/excerpts/s13_3_own_checks.txt): scan shift through 16
 chains of 9,413 flops, the four-state reset check on the RTL and the final
 netlist with both handshakes low from edge E, latency (28 cycles) and the
-views (941 signal ports). The block is
-not released: the hold miss needs an ECO round with a larger hold margin
-on the bus inputs, which was not run.
+views (941 signal ports). The block was
+not released from this build; release 1.3 is run S14.1 (runs/020).

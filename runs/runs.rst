@@ -123,6 +123,8 @@ S13.1  953c5ae  placement  n/a                     n/a            n/a     n/a   
 S13.2  cbfde67  placement  n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     019_powerup_handshake.rst
 S13.3  35a358b  signoff    +10.8 (func SS)         0              -1.6    0         0       6.40%      9,525       49,875  019_powerup_handshake.rst
 S13.4  35a358b  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     019_powerup_handshake.rst
+S14.0  68d1839  gate       +10.8 (func SS)         0              -1.6    n/a       n/a     n/a        n/a         n/a     020_port_reference_parasitics.rst
+S14.1  68d1839  signoff    +10.6 (func SS)         0              +1.1    0         0       6.40%      9,525       49,875  020_port_reference_parasitics.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -294,3 +296,9 @@ checkout of commit 35a358b with an empty build folder; it ended SIGNOFF
 FAIL on a hold miss of 1.6 ps at FF, with ir and goals open. S13.4 runs the
 bench, make check-powerup and the four-state reset check on the RTL before
 and after the mend.
+
+S14.0 reads S13.3's final database in analysis sessions and with the timing
+gate of commit 68d1839, which reads the SPEF at each corner before the SDC.
+S14.1 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` with the
+checkout at commit 68d1839 on S13.3's build folder: the stamps restarted it
+at extraction, and it is release 1.3. Its overflow is S13.3's global route.

@@ -12,43 +12,39 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of run S13.3 (commit 35a358b), written by
+The picture is the routed design of run S14.1 (commit 68d1839), written by
 `flow/finish.tcl`: node queues upright against the north edge, the root
 table north of the sibling FIFO, the sibling FIFO against the south edge,
 index queues in the west corners, the permutation ring east of the macros,
 M7 straps in pink. Its placement, coloured by unit with the macros labelled
 and the grid shown, is in doc/mpv_placed.png (run S7.6). The VDD drop map in
-doc/mpv_ir.png is that of run S13.3 (6.40%), drawn by scripts/ir_map.py.
+doc/mpv_ir.png is that of run S14.1 (6.40%), drawn by scripts/ir_map.py.
 
-**Status: not signed off; no release from main's layout yet.** Main
-differs from release 1.2 in the RTL: in_tready and res_tvalid are held low
-by rst_core_n itself, so that no transfer completes in the power-up reset
-(review row R42), and the root table is written from a register. Its flow
-has release 1.2's defaults, with the ECO setup repair run without buffer
-removal; the repair-cell and XOR fixes after release 1.2 are settings that
-are off (runs/018). `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` from
-a clean checkout of commit 35a358b with an empty build folder (run S13.3,
-runs/019) ended `SIGNOFF FAIL mpv (not signed off): 25 passed; failed:
-slack; open: ir, goals`. The miss is hold at FF, -1.6 ps on 4 of 20,024
-endpoints (pt_in to bus stage 1); setup is +10.8 ps, power 108.06 mW, the
-drop 6.40% on VDD, placed cells 60,310, and every other check, gatesim and
-crossings among them, passes. No ECO patch or metal change is used: the
-layout is a whole run of the flow. Main's later commits change documents
-and records only. Release 1.2 (run S11.1, commit d316cf6, `SIGNOFF OPEN:
-ir, goals`) is the last release, and the target table below gives its
-figures. What is open stands in signoff/pending with its figure and cause.
-The release record, with the history of earlier releases, is
-doc/release.rst; the integration notes for the chip team are
-doc/integration.rst.
-
-Release 1.2 differs from release 1.1 in the routed ECO (only changed nets
-are routed again, the rounds repeat on their own extraction until setup
-and hold are met in both modes, late clock leaves move in round 1 only, a
-route that stops on DRT-1231 is tried again), in the kit's wire resistance
-in the final database (the drop of release 1.1, 7.13%, had taken the
-flow's fitted resistance), and in scan chains ordered by clock leaf. Runs
-S9.0 to S10.4 are recorded in runs/015 and runs/016, release 1.2 in
-runs/017_power_at_causes.rst.
+**Status: release 1.3, not signed off.** `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` on the layout of commit 68d1839 (run S14.1) ended
+`SIGNOFF OPEN mpv (not signed off): 26 passed; open: ir, goals`: setup
++10.6 ps at SS, hold +1.1 ps at FF, and every check but the static IR drop
+(6.40% on VDD against 3%) and the own goals (108.08 mW against 95 mW,
+60,299 placed cells against 55,200) passes; every own check passes. S14.1
+restarted S13.3's build folder at extraction with the checkout moved to
+68d1839, since the stage stamps hash their inputs' content and only the
+routed stages had changed; run S14.2 is the same command from a clean
+checkout of 68d1839 with an empty build folder (its outcome is in
+doc/release.rst). Release 1.3 differs from release 1.2 in the RTL (in_tready
+and res_tvalid are held low by rst_core_n itself, so that no transfer
+completes in the power-up reset, review row R42, and the root table is
+written from a register) and in the routed timing, which reads the
+extracted SPEF at each corner before the SDC, as sign-off does, so that the
+port budgets count from the same reference register (runs/020). The run
+before that change (S13.3, commit 35a358b) met the flow's own gate and
+failed sign-off's hold by 1.6 ps on four pt_in bits. The flow's defaults are
+release 1.2's, with the ECO setup repair run without buffer removal; the
+repair-cell and XOR fixes after release 1.2 are settings that are off
+(runs/018). No ECO patch or metal change is used: the layout is a whole run
+of the flow, and the tree holds no ECO script outside it. What is open
+stands in signoff/pending with its figure and cause. The release record,
+with the history of earlier releases, is doc/release.rst; the integration
+notes for the chip team are doc/integration.rst.
 
 **Correction to release 1.1.** Its hold figure holds for the build of
 S8.1 only: a second clean-checkout build of af82af0's flow on another host
@@ -78,33 +74,34 @@ the mend.
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst). S11.1 is `make signoff` from a clean
-checkout of commit d316cf6, release 1.2; S8.1 is release 1.1.
+[runs/runs.rst](runs/runs.rst). S14.1 is `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` on the layout of commit 68d1839, release 1.3 (section
+Status above); S11.1 is release 1.2.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +12.5 ps (clk_core, ingress read pointer to node queue 0's write data) | S11.1, d316cf6 | met |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | +2.1 ps at FF, +12.7 ps at TT, +24.5 ps at SS | S11.1 | met |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps clk_core, 41.7 ps clk_noc) | 43.0 ps clk_core, 21.7 ps clk_noc at SS; 0 of 584 and 0 of 576 over | S11.1 | met |
-| Clock slew at the register clock pins, TT | 60 ps | 40.9 ps over 9,154 pins; the tree's own buffer inputs reach 108 ps and the root table's SRAM clock 62 ps, outside signoff's check (runs/017, section 4) | S11.1; S11.6 | met |
-| Slew, capacitance, fanout at every corner | no miss | no miss; worst slew 286.4 ps at SS against 320 ps | S11.1 | met |
-| Global-route overflow | 0 | 0 on the clocked design | S11.1 | met |
-| Routing | clean | no router marker (signoff's own router check) | S11.1 | met |
-| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S11.1 | met on the sampled windows |
-| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | S11.1 | met |
-| Workload power | at most 95 mW (own goal) | 108.48 mW at TT; split by cause in runs/016; 103.49 mW with the two fixes after the release, on a build whose ECO rounds did not close setup (runs/017) | S11.1; S11.4 | open |
-| Static IR drop per rail | at most 3% | 6.26% VDD, 6.17% VSS at 108.5 mW; four attempts recorded (runs/011, runs/017) | S11.1; S11.7 | open |
-| Starting utilization | 46% | 45.95% | S6.4, ccb1d82 | met |
-| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S11.1 | met |
-| Scan shift through all 16 chains | pass | 16 chains, 9,150 flops, on the final netlist | S11.1 (`make own-checks`) | met |
-| Four-state reset, no unknown control output | pass | RTL and final netlist pass | S11.1 | met |
-| Merge decision | one cycle | 1 cycle a decision | S11.1 (`make check-latency`) | met |
-| Node latency, no contention | at most 30 cycles | 28 cycles over 1,114 uncontended jobs | S11.1 | met |
-| Throughput, node interval against the plan | at most 1.05 | 1.0259 | S11.1 | met |
-| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.22% branches, 29/30 and 19/20 mutants (survivors 13 and 100; mutant 29 proven equivalent) | S11.1 | pass |
+| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +10.6 ps (clk_core, ingress depth to fail status) | S14.1, 68d1839 | met |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | +1.1 ps at FF (skid buffer into the sibling FIFO's write data), +12.7 ps at TT, +25.3 ps at SS | S14.1 | met |
+| Port registers near the mean clock arrival | 5% of the period (46.9 ps clk_core, 41.7 ps clk_noc) | 37.4 ps clk_core, 20.6 ps clk_noc at SS in func; 0 of 584 and 0 of 576 over | S14.1 | met |
+| Clock slew at the register clock pins, TT | 60 ps | 21.9 ps over 9,417 pins | S14.1 | met |
+| Slew, capacitance, fanout at every corner | no miss | no miss; worst slew 311.3 ps at SS against 320 ps | S14.1 | met |
+| Global-route overflow | 0 | 0 on the clocked design | S13.3, 35a358b (S14.1 reuses its route) | met |
+| Routing | clean | no router marker (signoff's own router check) | S14.1 | met |
+| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S14.1 | met on the sampled windows |
+| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | S14.1 | met |
+| Workload power | at most 95 mW (own goal) | 108.08 mW at TT; split by cause in runs/016; 103.49 mW with the two fixes after release 1.2, on a build whose ECO rounds did not close setup (runs/017) | S14.1; S11.4 | open |
+| Static IR drop per rail | at most 3% | 6.40% VDD, 6.19% VSS at 108.08 mW; four attempts recorded (runs/011, runs/017) | S14.1; S11.7 | open |
+| Starting utilization | 46% | 46.18% at the frozen outline | S14.1 (`make own-checks`) | met |
+| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S14.1 (`make own-checks`) | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,413 flops, on the final netlist | S14.1 (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL and final netlist pass, both handshakes low from edge E | S14.1 | met |
+| Merge decision | one cycle | 1 cycle a decision | S14.1 (`make check-latency`) | met |
+| Node latency, no contention | at most 30 cycles | 28 cycles over 1,114 uncontended jobs | S14.1 | met |
+| Throughput, node interval against the plan | at most 1.05 | 1.0259 | S14.1 | met |
+| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.23% branches, 29/30 and 19/20 mutants (survivors 13 and 100; mutant 29 proven equivalent) | S14.1 | pass |
 | Surviving mutants caught by a test | every survivor | 13 (ingress index_write) and 110 (merge push_valid) stop the bench on an assertion; mutant 100 (select load_right) differs only on a pair job with its sibling on the left, which no bench run takes (5,931 pair jobs checked); a property proof on smtbmc and z3 holds to depth 16 but its induction is undecided after 30 minutes | S8.3, 3f516e0 (`make check-assertions`); S9.5 (`make check-formal`) | met for 13 and 110; 100 not caught, not proven equivalent |
-| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S11.1 (`make check-views`) | met |
-| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,327 (47,815 without buffers and ties) | S11.1 | met |
+| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S14.1 (`make check-views`) | met |
+| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,875 (48,352 without buffers and ties) | S14.1 | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
