@@ -103,8 +103,9 @@ S14.1   ``make signoff NUM_THREADS=8                  SIGNOFF OPEN: 26 checks pa
         S13.3's build
 S14.2   The same from a clean checkout of 68d1839     not finished when this record was written
         with an empty build folder
-S14.3   ``signoff run signoff/mpv.toml --release``    not finished when this record was written
-        on S14.1's build
+S14.3   ``signoff run signoff/mpv.toml --release``    SIGNOFF FAIL: 27 checks pass (the record
+        on S14.1's build                              check among them), and ir and goals fail
+                                                      under the release bars
 ======  ============================================  ==============================================
 
 4. Open items

@@ -114,3 +114,13 @@ within 37.4 ps of the mean against 46.9 ps. Every own check passed
 runs/excerpts/s14_1_signoff.txt, the gate of S14.0 in
 runs/excerpts/s14_0_gate_on_s13_3.txt, and runs/signoff.csv holds S14.1's
 record. doc/mpv_routed.png and doc/mpv_ir.png are S14.1's.
+
+S14.3 is ``signoff run signoff/mpv.toml --release --out`` (a folder of its
+own) on S14.1's build and checkout::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL mpv (not signed off): 27 passed; failed: ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the open items ir and goals fail, as in release
+1.2's run S11.8; every other check passes, the record check among them
+(runs/excerpts/s14_3_release_verdicts.txt).
