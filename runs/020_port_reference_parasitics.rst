@@ -124,3 +124,10 @@ own) on S14.1's build and checkout::
 Under the release bars the open items ir and goals fail, as in release
 1.2's run S11.8; every other check passes, the record check among them
 (runs/excerpts/s14_3_release_verdicts.txt).
+
+S14.2, the clean build, repeated S13.3's stage lines through detailed
+routing and S14.1's ECO lines, gate and final report (setup +10.6 ps, hold
++1.1 ps at FF), and its final.def and final.v have the same md5 sums as
+S14.1's (2467119c2b6379c1583443c944221585 and
+b8290a303558fbf455ca2eea882ca586). So the restart of S14.1 gave the layout
+that a clean checkout of 68d1839 gives on this host at eight threads.
