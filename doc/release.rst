@@ -101,9 +101,10 @@ S14.1   ``make signoff NUM_THREADS=8                  SIGNOFF OPEN: 26 checks pa
         SIGNOFF_ARGS=--record``, checkout at          are open; every own check passes
         68d1839, restarted at extraction on
         S13.3's build
-S14.2   The same from a clean checkout of 68d1839     final.def and final.v byte for byte those of
-        with an empty build folder                    S14.1 (same md5); its sign-off run had not
-                                                      ended when this record was written
+S14.2   The same from a clean checkout of 68d1839     SIGNOFF OPEN: 26 checks pass, ir and goals
+        with an empty build folder                    are open; every own check passes. final.def
+                                                      and final.v byte for byte those of S14.1
+                                                      (same md5), and the same --record figures
 S14.3   ``signoff run signoff/mpv.toml --release``    SIGNOFF FAIL: 27 checks pass (the record
         on S14.1's build                              check among them), and ir and goals fail
                                                       under the release bars

@@ -131,3 +131,8 @@ routing and S14.1's ECO lines, gate and final report (setup +10.6 ps, hold
 S14.1's (2467119c2b6379c1583443c944221585 and
 b8290a303558fbf455ca2eea882ca586). So the restart of S14.1 gave the layout
 that a clean checkout of 68d1839 gives on this host at eight threads.
+
+S14.2's sign-off run ended as S14.1's did, ``SIGNOFF OPEN mpv (not signed
+off): 26 passed; open: ir, goals``, its --record wrote the same
+runs/signoff.csv, and every own check passed
+(runs/excerpts/s14_2_signoff_verdicts.txt, s14_2_own_checks.txt).

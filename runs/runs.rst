@@ -125,6 +125,7 @@ S13.3  35a358b  signoff    +10.8 (func SS)         0              -1.6    0     
 S13.4  35a358b  bench      n/a                     n/a            n/a     n/a       n/a     n/a        n/a         n/a     019_powerup_handshake.rst
 S14.0  68d1839  gate       +10.8 (func SS)         0              -1.6    n/a       n/a     n/a        n/a         n/a     020_port_reference_parasitics.rst
 S14.1  68d1839  signoff    +10.6 (func SS)         0              +1.1    0         0       6.40%      9,525       49,875  020_port_reference_parasitics.rst
+S14.2  68d1839  signoff    +10.6 (func SS)         0              +1.1    0         0       6.40%      9,525       49,875  020_port_reference_parasitics.rst
 S14.3  68d1839  release    +10.6 (func SS)         0              +1.1    0         0       6.40%      9,525       49,875  020_port_reference_parasitics.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
@@ -303,4 +304,5 @@ gate of commit 68d1839, which reads the SPEF at each corner before the SDC.
 S14.1 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` with the
 checkout at commit 68d1839 on S13.3's build folder: the stamps restarted it
 at extraction, and it is release 1.3. Its overflow is S13.3's global route.
-S14.3 is ``signoff run signoff/mpv.toml --release`` on S14.1's build.
+S14.2 is the same command from a clean checkout of 68d1839 with an empty
+build folder. S14.3 is ``signoff run signoff/mpv.toml --release`` on S14.1's build.

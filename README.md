@@ -29,8 +29,9 @@ SIGNOFF_ARGS=--record` on the layout of commit 68d1839 (run S14.1) ended
 restarted S13.3's build folder at extraction with the checkout moved to
 68d1839, since the stage stamps hash their inputs' content and only the
 routed stages had changed; run S14.2 is the same command from a clean
-checkout of 68d1839 with an empty build folder (its outcome is in
-doc/release.rst). Release 1.3 differs from release 1.2 in the RTL (in_tready
+checkout of 68d1839 with an empty build folder: it wrote the same final
+DEF and netlist (same md5) and ended with the same verdict and recorded
+figures. Release 1.3 differs from release 1.2 in the RTL (in_tready
 and res_tvalid are held low by rst_core_n itself, so that no transfer
 completes in the power-up reset, review row R42, and the root table is
 written from a register) and in the routed timing, which reads the
