@@ -15,8 +15,9 @@ that covers it. Rows R16 to R20 were found on a second reading of the plan,
 rows R21 to R27 in the first routed signoff, rows R28 to R30 in the
 routed ECO runs, rows R31 to R36 in a second clean build of release
 1.1, rows R37 to R41 in the repair-cell and power work after release 1.2,
-row R42 in a power-up simulation from random and all-ones states, and row
-R43 in the sign-off of that mend's layout.
+row R42 in a power-up simulation from random and all-ones states, row
+R43 in the sign-off of that mend's layout, and row R44 in a reading of the
+ingress RTL against the interface specification, section 6.1.
 Section numbers refer to the design specification unless the interface
 specification is named.
 A run name is a run of the testbench ``mpv_tb``.
@@ -511,8 +512,9 @@ A run name is a run of the testbench ``mpv_tb``.
        it is low (interface specification, sections 2 and 6.1). The pin
        reaches no register. The root table is written a cycle after the
        ingress takes a root beat and only while the synchronized reset is
-       high, so a beat that the core takes while the port shows in_tready
-       low is never written. pt_out is undefined from power-up until the
+       high, so a beat that the core takes at edge E or later, while the
+       port shows in_tready low, is never written; one taken at the edge
+       before E may be (row R44). pt_out is undefined from power-up until the
        first clear of the bus stages (section 6.2).
      - Every bench run starts with res_tready high and a beat offered from
        the first edge of the power-up reset, and the monitors judge both
@@ -535,3 +537,25 @@ A run name is a run of the testbench ``mpv_tb``.
      - The timing gate so written failed on S13.3's layout with sign-off's
        four endpoints (run S14.0); the ECO of run S14.1 repaired them and
        sign-off's slack check passed.
+   * - R44
+     - The interface specification, section 6.1, and the integration notes,
+       section 6, said that the slice takes an edge that rst_core_n's
+       assertion precedes by less than the setup time as the first of the
+       reset, discarding the beat. The synchronizer's first register may
+       sample the port high at that edge while in_tready at the port has
+       already fallen with the pin. The skid buffer push follows the
+       synchronized reset, so the core takes the beat; the ingress takes it
+       from the buffer at the next edge, which is then E, and a root beat
+       is written at E + 1 although the source may hold it as not sent.
+     - Minor
+     - The behaviour meets the requirements, since the logic behind
+       in_tready is not yet in reset at that edge and no transfer is
+       accepted while it is, so the logic is unchanged. Both documents now
+       say that the slice may take that edge as the first of the reset or
+       as the last before it, so a result word is gone either way and a
+       root beat may still be written. The ingress RTL comment on the root
+       table write, which said that such a beat is never written, now
+       names the edge before E.
+     - Reading of the ingress and result RTL. No simulation puts the pin
+       inside the first register's setup window, which a zero-delay
+       simulation cannot do.

@@ -222,9 +222,10 @@ reset, and a source may offer beats from the first cycle. The pin reaches
 no register besides the synchronizer. Its paths to the two ports are bounded
 to one clk_core period in the SDC, with no hold requirement. A transfer at
 an edge that the reset's assertion precedes by less than the setup time
-may or may not be seen by the other side, and the slice discards the beat
-or word in either case. After power-up pt_out is undefined until the first
-clear of the bus stages. The two resets are
+may or may not be seen by the other side. The slice may take that edge as
+the first of the reset or as the last before it, so a result word is gone
+either way and a root beat may still be written. After power-up pt_out is
+undefined until the first clear of the bus stages. The two resets are
 independent, may overlap in any way and need no order. The edges at which
 transfers stop, the core is cleared and in_tready rises again are given in
 the interface specification, section 6. With test_mode high both

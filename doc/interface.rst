@@ -274,9 +274,12 @@ edge at which rst_core_n is sampled low.
 * The pass-through bus is not affected.
 
 When rst_core_n falls within the setup time before an edge, the other side
-may or may not see a transfer at that edge. The slice treats the edge as
-the first of the reset in either case: a beat is discarded and a result
-word is gone.
+may or may not see a transfer at that edge. The slice may take that edge as
+the first of the reset or as the last before it, so a result word is gone
+either way and a root beat may still be written. The skid buffer takes a
+beat offered at that edge, when it has room, whatever the source saw; the
+root of a root beat is written if the ingress takes it from the buffer by
+edge E, as the third point above gives.
 
 Let R be the first rising clk_core edge at which rst_core_n is sampled high
 after the reset. The core leaves reset at edge R + 2. in_tready is low at

@@ -360,8 +360,8 @@ module mpv_ingress
   // Root table write, one cycle after the take
   // The write is dropped unless the synchronized reset is still high in its
   // cycle, which holds for a beat taken at edge E at the latest. A beat that
-  // entered the skid buffer while the port was held low is taken at E + 1 or
-  // later and so is not written.
+  // entered the skid buffer at edge E or later is taken at E + 1 or later and
+  // is not written; one pushed at E - 1 with the pin already low may be.
   logic root_data_clk;
 
   mpv_clock_gate u_root_data_gate (
