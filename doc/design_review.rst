@@ -479,9 +479,11 @@ A run name is a run of the testbench ``mpv_tb``.
    * - R40
      - The README had grown into a release log.
      - Minor
-     - The README keeps a short status paragraph above the target table;
-       earlier releases, corrections and the repeatability study are in
-       the release record, section 6.
+     - The README keeps a short status paragraph above the target table.
+       Earlier releases are in the release record, section 5, and the
+       corrections to release 1.1 in its section 6; what repeats between
+       builds is in the integration notes, section 10, and the
+       repeatability study in run record 015.
      - Reading of the README and of the release record.
    * - R41
      - The select mutant of load_right (mutant 100) is neither caught nor

@@ -363,11 +363,10 @@ as their LEF pins.
 ==================
 
 The block is not signed off. Release 1.3 is the build that ``make
-signoff`` made with the checkout at commit 68d1839 (run S14.1), restarted
-at extraction on the build of run S13.3, whose earlier stages have the same
-inputs; run S14.2, the same command from a clean checkout, wrote the same
-final DEF and netlist (release record, section 3). It ended SIGNOFF OPEN: 26 checks pass, and ir and the own goals
-(power, placed cells) are open; every own check passes. The state of every
+signoff`` made at commit 68d1839 (run S14.1); run S14.2, the same command
+from a clean checkout, wrote the same final DEF and netlist (release
+record, section 3). It ended SIGNOFF OPEN: 26 checks pass, and ir and the
+own goals (power, placed cells) are open; every own check passes. The state of every
 check is listed below with the run that gave its figure. The runs are
 described in the run records.
 

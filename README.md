@@ -21,63 +21,35 @@ and the grid shown, is in doc/mpv_placed.png (run S7.6). The VDD drop map in
 doc/mpv_ir.png is that of run S14.1 (6.40%), drawn by scripts/ir_map.py.
 
 **Status: release 1.3, not signed off.** `make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record` on the layout of commit 68d1839 (run S14.1) ended
-`SIGNOFF OPEN mpv (not signed off): 26 passed; open: ir, goals`: setup
-+10.6 ps at SS, hold +1.1 ps at FF, and every check but the static IR drop
-(6.40% on VDD against 3%) and the own goals (108.08 mW against 95 mW,
-60,299 placed cells against 55,200) passes; every own check passes. S14.1
-restarted S13.3's build folder at extraction with the checkout moved to
-68d1839, since the stage stamps hash their inputs' content and only the
-routed stages had changed; run S14.2 is the same command from a clean
-checkout of 68d1839 with an empty build folder: it wrote the same final
-DEF and netlist (same md5) and ended with the same verdict and recorded
-figures. Release 1.3 differs from release 1.2 in the RTL (in_tready
-and res_tvalid are held low by rst_core_n itself, so that no transfer
-completes in the power-up reset, review row R42, and the root table is
-written from a register) and in the routed timing, which reads the
-extracted SPEF at each corner before the SDC, as sign-off does, so that the
-port budgets count from the same reference register (runs/020). The run
-before that change (S13.3, commit 35a358b) met the flow's own gate and
-failed sign-off's hold by 1.6 ps on four pt_in bits. The flow's defaults are
-release 1.2's, with the ECO setup repair run without buffer removal; the
-repair-cell and XOR fixes after release 1.2 are settings that are off
-(runs/018). No ECO patch or metal change is used: the layout is a whole run
-of the flow, and the tree holds no ECO script outside it. What is open
-stands in signoff/pending with its figure and cause. The release record,
-with the history of earlier releases, is doc/release.rst; the integration
-notes for the chip team are doc/integration.rst.
+SIGNOFF_ARGS=--record` at commit 68d1839 (run S14.1) ends `SIGNOFF OPEN mpv
+(not signed off): 26 passed; open: ir, goals`. Setup is met by +10.6 ps at
+SS and hold by +1.1 ps at FF, and every own check passes. Run S14.2, the
+same command from a clean checkout of 68d1839 with an empty build folder,
+wrote the same final DEF and netlist (same md5) and gave the same verdict
+and figures. Against release 1.2, release 1.3 holds in_tready and
+res_tvalid low by rst_core_n itself from the first edge of the power-up
+reset and writes the root table from a register (review row R42), and its
+routed timing reads the extracted SPEF at each corner before the SDC, as
+sign-off does. Open: the static IR drop, 6.40% on VDD and 6.19% on VSS
+against 3%, and the own goals, 108.08 mW of workload power against 95 mW
+and 60,299 placed cells against 55,200; each stands in signoff/pending
+with its figure and cause. The layout is a whole run of the flow, with no
+ECO patch or hand edit. The release record, doc/release.rst, holds the
+releases, what changed between them and the corrections to earlier ones;
+the integration notes for the chip team are doc/integration.rst.
 
-**Correction to release 1.1.** Its hold figure holds for the build of
-S8.1 only: a second clean-checkout build of af82af0's flow on another host
-(run S9.0) left hold at -9.5 ps at FF. Its drop figure took the flow's
-fitted wire resistance; the kit's gives about 6.28% on such a database
-(run S10.3).
-
-**Repeatability.** On one host, at a fixed `NUM_THREADS`, every stage
-repeats exactly: two detailed routes of the same global route gave a
-bit-identical database (run S9.3). Between hosts, synthesis, placement,
-the tree and the global route gave the same slack lines in S8.1, S9.0 and
-S9.1, but the detailed routes of that global route differed (-118.3,
--117.0 and -119.7 ps of extracted setup). Hiding FMA and AVX2 from the C
-library changed nothing on this host (run S9.4), so the cause is not the
-math routines' processor dispatch, and it was not found. Figures after
-detailed routing are therefore those of the host that made them.
-
-**RTL.** The RTL was frozen at commit 1bbacb2. Three changes followed:
-each SRAM clock is gated by its chip enable (commit defdb1a, from the power
-report of run S4.13, SRAM power 63 to 42.1 mW), assertions that no queue
-entry is written without a push for it (commit 0c7ee05), and the power-up
-handshake mend with the root table's write register (commits 953c5ae to
-e2b53cb, runs/019). The outline stays as frozen: die 287.28 x 143.64 um
-(41,265 um2), core 282.96 x 139.32 um, 46.18% starting utilization with
-the mend.
+**RTL.** The RTL is that frozen at commit 1bbacb2, with SRAM clock gates on each
+macro's chip enable (commit defdb1a), assertions that no queue entry is
+written without a push for it (commit 0c7ee05) and the power-up handshake
+mend (commits 953c5ae to e2b53cb). Die 287.28 x 143.64 um (41,265 um2),
+core 282.96 x 139.32 um, 46.18% starting utilization.
 
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
 [runs/runs.rst](runs/runs.rst). S14.1 is `make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record` on the layout of commit 68d1839, release 1.3 (section
-Status above); S11.1 is release 1.2.
+SIGNOFF_ARGS=--record` at commit 68d1839, release 1.3 (section Status
+above); S14.2 is the same command from a clean checkout.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -86,7 +58,7 @@ Status above); S11.1 is release 1.2.
 | Port registers near the mean clock arrival | 5% of the period (46.9 ps clk_core, 41.7 ps clk_noc) | 37.4 ps clk_core, 20.6 ps clk_noc at SS in func; 0 of 584 and 0 of 576 over | S14.1 | met |
 | Clock slew at the register clock pins, TT | 60 ps | 21.9 ps over 9,417 pins | S14.1 | met |
 | Slew, capacitance, fanout at every corner | no miss | no miss; worst slew 311.3 ps at SS against 320 ps | S14.1 | met |
-| Global-route overflow | 0 | 0 on the clocked design | S13.3, 35a358b (S14.1 reuses its route) | met |
+| Global-route overflow | 0 | 0 on the clocked design | S14.2, 68d1839 | met |
 | Routing | clean | no router marker (signoff's own router check) | S14.1 | met |
 | DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S14.1 | met on the sampled windows |
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | S14.1 | met |
