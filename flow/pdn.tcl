@@ -196,6 +196,9 @@ proc m6_pads {net_name} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
+        if {[$box getTechLayer] eq $::m6_layer} {
+          lappend pads [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
         continue
       }
       foreach shape [via_shapes $box $::m6_layer] {
@@ -206,10 +209,31 @@ proc m6_pads {net_name} {
   return $pads
 }
 
-proc m6_clear {pads x0 x1 y} {
+# A strap at height y keeps 0.072 um (the spacing of a wide M6 wire) from
+# every pad of the other net. A pad of its own net either overlaps the strap,
+# and merges with it, or keeps the kit's M6 spacing: 0.032 um above or below
+# (M6.S.1) and 0.040 um beside it (M6.S.2).
+set m6_same_gap_y [dbu 0.032]
+set m6_same_gap_x [dbu 0.040]
+
+proc m6_clear {pads same_pads x0 x1 y} {
+  set half [expr {$::m6_width / 2}]
+  set gap  [expr {$::m6_keep - $half}]
   foreach pad $pads {
     lassign $pad pad_x0 pad_x1 pad_y0 pad_y1
-    if {$pad_x1 > $x0 && $pad_x0 < $x1 && $pad_y1 > $y - $::m6_keep && $pad_y0 < $y + $::m6_keep} {
+    if {$pad_x1 > $x0 - $gap && $pad_x0 < $x1 + $gap && $pad_y1 > $y - $::m6_keep && $pad_y0 < $y + $::m6_keep} {
+      return 0
+    }
+  }
+  set y0 [expr {$y - $half}]
+  set y1 [expr {$y + $half}]
+  foreach pad $same_pads {
+    lassign $pad pad_x0 pad_x1 pad_y0 pad_y1
+    if {$pad_x1 > $x0 && $pad_x0 < $x1 && $pad_y1 > $y0 && $pad_y0 < $y1} {
+      continue
+    }
+    if {$pad_x1 > $x0 - $::m6_same_gap_x && $pad_x0 < $x1 + $::m6_same_gap_x
+        && $pad_y1 > $y0 - $::m6_same_gap_y && $pad_y0 < $y1 + $::m6_same_gap_y} {
       return 0
     }
   }
@@ -228,7 +252,8 @@ proc add_m6_pair {row x0 x1 pads_of} {
     if {$y_vss + $::m6_width > [$core yMax]} {
       return 0
     }
-    if {[m6_clear [dict get $pads_of VDD] $x0 $x1 $y_vdd] && [m6_clear [dict get $pads_of VSS] $x0 $x1 $y_vss]} {
+    if {[m6_clear [dict get $pads_of VDD] [dict get $pads_of VSS] $x0 $x1 $y_vdd]
+        && [m6_clear [dict get $pads_of VSS] [dict get $pads_of VDD] $x0 $x1 $y_vss]} {
       foreach {net_name y} [list VDD $y_vdd VSS $y_vss] {
         set swire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
         odb::dbSBox_create $swire $::m6_layer $x0 [expr {$y - $::m6_width / 2}] $x1 [expr {$y + $::m6_width / 2}] STRIPE
