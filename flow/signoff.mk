@@ -3,14 +3,14 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff own-checks check-own-faults
-.PHONY: own-floorplan own-vt-share own-gds-layers own-scan own-reset own-reset-netlist own-latency own-views
+.PHONY: own-floorplan own-vt-share own-gds-layers own-spacing own-scan own-reset own-reset-netlist own-latency own-views
 
 OWN_DIR       = build/own_checks
 OWN_ODB      ?= $(BUILD_DIR)/final.odb
 OWN_GDS      ?= $(BUILD_DIR)/final.gds
 OWN_NETLIST  ?= $(BUILD_DIR)/final.v
 OWN_VIEWS    ?= $(BUILD_DIR)/views
-OWN_CHECKS   ?= floorplan vt-share gds-layers scan reset reset-netlist latency views
+OWN_CHECKS   ?= floorplan vt-share gds-layers spacing scan reset reset-netlist latency views
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 GDS_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 SIGNOFF_OUT   = build/signoff/mpv
@@ -75,6 +75,11 @@ own-vt-share:
 own-gds-layers:
 	$(PYTHON) scripts/gds_layers.py --tech $(GDS_TECH) $(OWN_GDS)
 
+# M1 to M3 spacing by edge length over the whole die, which the sign-off
+# DRC's deck leaves out where a short edge faces another edge
+own-spacing:
+	$(PYTHON) scripts/gds_spacing.py $(OWN_GDS) --report $(OWN_DIR)/spacing.txt
+
 own-scan:
 	$(MAKE) --no-print-directory check-scan CHECK_DIR=$(OWN_DIR)/checks SCAN_ODB=$(OWN_ODB) SCAN_NETLIST=
 
@@ -124,6 +129,10 @@ check-own-faults:
 	$(call fault_case,gds-unmapped,$(PYTHON) scripts/gds_layers.py --tech $(GDS_TECH) $(FAULT_DIR)/unmapped.gds,fails,not in the layer map: 123/7)
 	$(call fault_case,gds-empty,$(PYTHON) scripts/gds_layers.py --tech $(GDS_TECH) $(FAULT_DIR)/empty.gds,fails,gds_layers: FAIL .*no shapes)
 	$(call fault_case,gds-missing,$(PYTHON) scripts/gds_layers.py --tech $(GDS_TECH) $(FAULT_DIR)/missing.gds,fails,gds_layers: FAIL no GDS)
+	$(call fault_case,spacing-clean,$(PYTHON) scripts/gds_spacing.py $(FAULT_DIR)/spacing_clean.gds,passes,gds_spacing: PASS)
+	$(call fault_case,spacing-tip,$(PYTHON) scripts/gds_spacing.py $(FAULT_DIR)/spacing_tip.gds,fails,M1.S.2 +gap 20.0 nm < 25 nm)
+	$(call fault_case,spacing-mid,$(PYTHON) scripts/gds_spacing.py $(FAULT_DIR)/spacing_mid.gds,fails,M3.S.3 +gap 25.0 nm < 27 nm)
+	$(call fault_case,spacing-missing,$(PYTHON) scripts/gds_spacing.py $(FAULT_DIR)/missing.gds,fails,gds_spacing: FAIL no GDS)
 	$(call fault_case,own-checks-runner,$(MAKE) --no-print-directory own-checks OWN_DIR=$(FAULT_DIR)/runner OWN_CHECKS="gds-layers vt-share" OWN_ODB=$(FAULT_ODB) OWN_GDS=$(FAULT_DIR)/m8.gds,fails,^vt-share +PASS)
 	$(call fault_case,signoff-error,$(MAKE) --no-print-directory signoff SIGNOFF_BUILD= SIGNOFF_CONFIG=$(FAULT_DIR)/missing.toml SIGNOFF_OUT=$(FAULT_DIR)/signoff OWN_DIR=$(FAULT_DIR)/signoff_run OWN_CHECKS=vt-share OWN_ODB=$(FAULT_ODB),fails,^signoff +SIGNOFF ERROR)
 	$(PYTHON) tests/own_checks/write_views.py $(FAULT_DIR)/views
