@@ -16,8 +16,10 @@ rows R21 to R27 in the first routed signoff, rows R28 to R30 in the
 routed ECO runs, rows R31 to R36 in a second clean build of release
 1.1, rows R37 to R41 in the repair-cell and power work after release 1.2,
 row R42 in a power-up simulation from random and all-ones states, row
-R43 in the sign-off of that mend's layout, and row R44 in a reading of the
-ingress RTL against the interface specification, section 6.1.
+R43 in the sign-off of that mend's layout, row R44 in a reading of the
+ingress RTL against the interface specification, section 6.1, and rows R45
+and R46 in DRC windows of the final layout that sign-off's default draw
+leaves out and in a reading of the flow's DRC deck.
 Section numbers refer to the design specification unless the interface
 specification is named.
 A run name is a run of the testbench ``mpv_tb``.
@@ -561,3 +563,35 @@ A run name is a run of the testbench ``mpv_tb``.
      - Reading of the ingress and result RTL. No simulation puts the pin
        inside the first register's setup window, which a zero-delay
        simulation cannot do.
+   * - R45
+     - The grid script drew each M6 strap clear of the other net's via
+       stack pads only. Over index queue 0 a VDD strap lay 31 nm above the
+       VDD stack pads under three M7 straps, against the kit's 32 nm
+       (M6.S.1), and nothing kept any strap from a pad of its own net. Sign-off's DRC reads 87 of the 435 windows
+       and its default draw holds none of them; its draw with seed 4 does.
+     - Serious
+     - An M6 strap keeps 32 nm above or below and 40 nm beside every pad of
+       its own net that it does not overlap, and 0.072 um from the other
+       net's pads past its ends too (flow/pdn.tcl, commit b382d81); the
+       grid keeps 23 strap pairs, and the M6 share is 7.13%.
+     - Sign-off's DRC with seed 4 on the rebuilt layout (run S16.3) and
+       with the default draw (run S16.1). No own check measures M6.
+   * - R46
+     - The rule manual sets M1 to M3 spacing by the lengths of the two
+       facing edges: 25 nm from an edge of 36 nm or less to a longer one,
+       27 to 31 nm between two short ones (table 3.12.1). The flow's deck,
+       which sign-off runs, keeps a marker of its 18 nm and 25 nm checks
+       only where no edge of the other class touches it, so no gap at a
+       short edge is ever reported. The kit LEF lets the router set a via
+       pad 18 nm from the side of a cell pin.
+     - Serious
+     - Open. The own check spacing measures every facing edge pair on
+       M1 to M3 over the whole die and finds 25,010 gaps in the final
+       layout (run S16.2), most at router via pads on cell pins and on M3.
+       A technology LEF with the manual's end-of-line spacing on M1 to M3
+       took the flow's stock gcd from 121 gaps to 20 with a clean detailed
+       route (run S16.4); it is not yet in the flow. The item stands in the
+       pending list with a 'tool:' reason.
+     - scripts/gds_spacing.py in make own-checks, seen to fail on a tip
+       20 nm from a side and on two 30 nm edges 25 nm apart
+       (make check-own-faults).

@@ -127,6 +127,11 @@ S14.0  68d1839  gate       +10.8 (func SS)         0              -1.6    n/a   
 S14.1  68d1839  signoff    +10.6 (func SS)         0              +1.1    0         0       6.40%      9,525       49,875  020_port_reference_parasitics.rst
 S14.2  68d1839  signoff    +10.6 (func SS)         0              +1.1    0         0       6.40%      9,525       49,875  020_port_reference_parasitics.rst
 S14.3  68d1839  release    +10.6 (func SS)         0              +1.1    0         0       6.40%      9,525       49,875  020_port_reference_parasitics.rst
+S16.1  b382d81  signoff    +20.9 (func SS)         0              +5.0    0         0       6.35%      9,508       49,875  021_layout_spacing.rst
+S16.2  27c4e84  spacing    n/a                     n/a            n/a     n/a       25,010  n/a        n/a         n/a     021_layout_spacing.rst
+S16.3  b382d81  drc        n/a                     n/a            n/a     n/a       0       n/a        n/a         n/a     021_layout_spacing.rst
+S16.4  n/a      gcd        n/a                     n/a            n/a     n/a       121/20  n/a        n/a         n/a     021_layout_spacing.rst
+S16.5  trial    droute     n/a                     n/a            n/a     0         4,679   n/a        n/a         49,875  021_layout_spacing.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -306,3 +311,12 @@ checkout at commit 68d1839 on S13.3's build folder: the stamps restarted it
 at extraction, and it is release 1.3. Its overflow is S13.3's global route.
 S14.2 is the same command from a clean checkout of 68d1839 with an empty
 build folder. S14.3 is ``signoff run signoff/mpv.toml --release`` on S14.1's build.
+
+S16.1 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit b382d81 with an empty build folder. S16.2 is the own
+check spacing on S16.1's GDS (its DRC column counts that check's gaps),
+S16.3 sign-off's DRC alone on S16.1 with seed 4, and S16.4 the flow's stock
+gcd design with the kit's LEF and with an end-of-line rule on M1 to M3 (own
+check gaps). S16.5 is a clean build with that rule in the seven-layer LEF,
+a flow that is not in main; its DRC column counts the own check's gaps on
+its detailed route.
