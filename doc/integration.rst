@@ -284,8 +284,10 @@ M7      vertical    0.544, VDD to VSS 0.072  9.72             Over the other mac
 M7      vertical    0.544, VDD to VSS 0.072  3.6              Over the ring, east of the macros
 ======  ==========  =======================  ===============  ======================================
 
-M7 carries the current to the feeds, and M6 only spreads it sideways. The
-shares of M6 and M7 tracks that the straps take are given in section 10.
+M7 carries the current to the feeds, and M6 only spreads it sideways. An M6
+pair is left out where no height near its nominal row keeps the kit's M6
+spacing to the via stack pads, so the grid has 23 M6 pairs. The shares of M6
+and M7 tracks that the straps take are given in section 10.
 
 8.2 Feed points
 ---------------
@@ -362,56 +364,62 @@ as their LEF pins.
 10. Sign-off state
 ==================
 
-The block is not signed off. Release 1.3 is the build that ``make
-signoff`` made at commit 68d1839 (run S14.1); run S14.2, the same command
-from a clean checkout, wrote the same final DEF and netlist (release
-record, section 3). It ended SIGNOFF OPEN: 26 checks pass, and ir and the
-own goals (power, placed cells) are open; every own check passes. The state of every
-check is listed below with the run that gave its figure. The runs are
-described in the run records.
+The block is not signed off. The build below is the one that ``make
+signoff`` made from a clean checkout of commit b382d81 (run S16.1). It
+ended SIGNOFF OPEN: 26 checks pass, and ir and the own goals (power, placed
+cells) are open; every own check of that commit passes. The own check of
+M1 to M3 spacing by edge length, added after it, fails on its GDS (run
+S16.2): the layout holds gaps at short edges that the DRC deck of sign-off
+does not report, and a chip-level DRC with the rule manual's M1 to M3 rules
+will flag them. Release 1.3 (commit 68d1839, run S14.1) breaks M6.S.1 over
+index queue 0 as well. The state of every check is listed below with the
+run that gave its figure. The runs are described in the run records.
 
 The figures after detailed routing are those of that build and host. A
 detailed route repeats exactly on one host at a fixed thread count, but
 not between hosts (runs S9.0 and S9.1). The flow repeats its ECO rounds on
 its own extraction until setup and hold are met in both modes, and fails
 rather than write views from a route that misses them, so a rebuild on
-another host ends met or fails; its figures can differ from S14.1's by a
+another host ends met or fails; its figures can differ from S16.1's by a
 few ps.
 
 =====================================  ==================  ==========================================  ===========  ===========
 Check                                  Limit               Figure                                      Run          State
 =====================================  ==================  ==========================================  ===========  ===========
-Setup, both clocks, both modes         WNS >= 0            +10.6 ps on clk_core at SS                  S14.1        Met
-Hold, every corner, both modes         WNS >= 0            +1.1 ps at FF, +12.7 ps at TT, +25.3 ps     S14.1        Met
+Setup, both clocks, both modes         WNS >= 0            +20.9 ps on clk_core at SS                  S16.1        Met
+Hold, every corner, both modes         WNS >= 0            +5.0 ps at FF, +13.3 ps at TT, +24.5 ps     S16.1        Met
                                                            at SS
-Port registers from the clock mean     46.9 ps clk_core,   37.4 ps clk_core, 20.6 ps clk_noc at SS     S14.1        Met
+Port registers from the clock mean     46.9 ps clk_core,   39.5 ps clk_core, 40.1 ps clk_noc at SS     S16.1        Met
                                        41.7 ps clk_noc
-Clock slew, register clock pins        60 ps at TT         21.9 ps                                     S14.1        Met
-Slew, every corner                     320 ps              No miss, worst 311.3 ps at SS               S14.1        Met
-Capacitance and fanout                 Liberty limits      No miss                                     S14.1        Met
-Workload power                         95 mW (own goal)    108.08 mW at TT                             S14.1        Open
-Placed cells                           55,200 (own goal)   60,299                                      S14.1        Open
-Static IR drop per rail                3% of 0.7 V         6.40% on VDD and 6.19% on VSS at            S14.1        Open
-                                                           108.08 mW, worst at (185.9, 77.5) um
-Strap share of tracks                  At most 25% each    M6 7.26%, M7 23.15%                         S14.1        Met
+Clock slew, register clock pins        60 ps at TT         22.0 ps                                     S16.1        Met
+Slew, every corner                     320 ps              No miss, worst 286.9 ps at SS               S16.1        Met
+Capacitance and fanout                 Liberty limits      No miss                                     S16.1        Met
+Workload power                         95 mW (own goal)    108.07 mW at TT                             S16.1        Open
+Placed cells                           55,200 (own goal)   60,184                                      S16.1        Open
+Static IR drop per rail                3% of 0.7 V         6.35% on VDD and 6.17% on VSS at            S16.1        Open
+                                                           108.07 mW, worst at (186.0, 69.9) um
+Strap share of tracks                  At most 25% each    M6 7.13%, M7 23.15%                         S16.1        Met
                                        of M6 and M7
-Global-route overflow                  0                   0 on the clocked design                     S13.3        Met
-Detailed route                         Clean               No marker (signoff's router check)          S14.1        Met
-DRC                                    Clean               Clean on 87 of the 435 windows              S14.1        Met on the
-                                                                                                                    sampled
+Global-route overflow                  0                   0 on the clocked design                     S16.1        Met
+Detailed route                         Clean               No marker (signoff's router check)          S16.1        Met
+DRC                                    Clean               Clean on 87 of the 435 windows, default     S16.1,       Met on the
+                                                           draw and seed 4                             S16.3        sampled
                                                                                                                     windows
-LVS                                    Clean               Passes                                      S14.1        Met
-Starting utilization                   46%                 46.18%                                      S14.1        Met
-Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.23%     S14.1        Met
+M1 to M3 spacing by edge length        None below the      25,010 gaps, most at router via pads on     S16.2        Open
+                                       rule manual's       cell pins
+                                       (table 3.12.1)
+LVS                                    Clean               Passes                                      S16.1        Met
+Starting utilization                   46%                 46.18%                                      S16.1        Met
+Bench, coverage, mutants               Pass                16 of 16 items, 99.80% of lines, 99.23%     S16.1        Met
                                                            of branches, 29 of 30 and 19 of 20 mutants
-Gate-level simulation                  Pass                24 of 24, both netlists                     S14.1        Met
-Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S14.1        Met
-Scan shift through all 16 chains       Pass                9,413 flops on the final netlist            S14.1        Met
-Four-state reset                       No unknown control  RTL and final netlist pass                  S14.1        Met
+Gate-level simulation                  Pass                24 of 24, both netlists                     S16.1        Met
+Equivalence with the RTL               Pass                Passes, test_mode and scan_en low           S16.1        Met
+Scan shift through all 16 chains       Pass                9,413 flops on the final netlist            S16.1        Met
+Four-state reset                       No unknown control  RTL and final netlist pass                  S16.1        Met
                                        output
-Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S14.1        Met
-Throughput ratio                       1.05                1.0259                                      S14.1        Met
-Views agree                            Pass                941 signal ports and 2 supplies agree       S14.1        Met
+Merge decision, node latency           1 cycle, 30 cycles  1 cycle, 28 cycles                          S16.1        Met
+Throughput ratio                       1.05                1.0259                                      S16.1        Met
+Views agree                            Pass                941 signal ports and 2 supplies agree       S16.1        Met
 =====================================  ==================  ==========================================  ===========  ===========
 
 The Liberty models leave out the constraints' timing derates. A top that

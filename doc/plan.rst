@@ -575,6 +575,12 @@ tall macro): every stack leaves a pad on M6, the only horizontal layer
 across a macro, and one at each stripe closed about a third of its tracks
 there (run S3.11).
 
+An M6 strap pair is drawn after the stacks, at the first height near its
+nominal row where each strap keeps 0.072 um from every pad of the other net
+and, from every pad of its own net that it does not overlap, the kit's M6
+spacing: 32 nm above or below (M6.S.1) and 40 nm beside (M6.S.2). Where no
+height within ten rows is clear the pair is left out; the grid has 23 pairs.
+
 Each level of a rail's stack has at most two cuts (0.078 um apart), so
 that its pads on M3 and M5 are about 0.1 um wide. With a cut array the
 strap's full width, the pads (about 0.5 um, one every 0.54 um along the
@@ -792,6 +798,8 @@ Strap share                         25% of M6 and of M7 tracks      scripts/stra
 IR before freeze                    21 mV per net                   flow/grid_ir.tcl
 SLVT share                          35% of cells                    scripts/vt_share.tcl
 No shape above M7                   None in the GDS                 scripts/gds_layers.py
+M1 to M3 spacing by edge length     None below the rule manual's    scripts/gds_spacing.py
+                                    (table 3.12.1), whole die
 Scan shift                          Every chain                     scripts/scan_shift.tcl
 Reset                               No unknown control output       scripts/reset_4state.tcl
 Merge decision                      One cycle                       scripts/latency_probe.tcl

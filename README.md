@@ -12,30 +12,30 @@ make-driven Yosys and OpenROAD flow.
 
 ![Routed design](doc/mpv_routed.png)
 
-The picture is the routed design of run S14.1 (commit 68d1839), written by
+The picture is the routed design of run S16.1 (commit b382d81), written by
 `flow/finish.tcl`: node queues upright against the north edge, the root
 table north of the sibling FIFO, the sibling FIFO against the south edge,
 index queues in the west corners, the permutation ring east of the macros,
 M7 straps in pink. Its placement, coloured by unit with the macros labelled
 and the grid shown, is in doc/mpv_placed.png (run S7.6). The VDD drop map in
-doc/mpv_ir.png is that of run S14.1 (6.40%), drawn by scripts/ir_map.py.
+doc/mpv_ir.png is that of run S16.1 (6.35%), drawn by scripts/ir_map.py.
 
-**Status: release 1.3, not signed off.** `make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record` at commit 68d1839 (run S14.1) ends `SIGNOFF OPEN mpv
-(not signed off): 26 passed; open: ir, goals`. Setup is met by +10.6 ps at
-SS and hold by +1.1 ps at FF, and every own check passes. Run S14.2, the
-same command from a clean checkout of 68d1839 with an empty build folder,
-wrote the same final DEF and netlist (same md5) and gave the same verdict
-and figures. Against release 1.2, release 1.3 holds in_tready and
-res_tvalid low by rst_core_n itself from the first edge of the power-up
-reset and writes the root table from a register (review row R42), and its
-routed timing reads the extracted SPEF at each corner before the SDC, as
-sign-off does. Open: the static IR drop, 6.40% on VDD and 6.19% on VSS
-against 3%, and the own goals, 108.08 mW of workload power against 95 mW
-and 60,299 placed cells against 55,200; each stands in signoff/pending
-with its figure and cause. The layout is a whole run of the flow, with no
-ECO patch or hand edit. The release record, doc/release.rst, holds the
-releases, what changed between them and the corrections to earlier ones;
+**Status: not signed off.** `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit b382d81 with an
+empty build folder (run S16.1) ends `SIGNOFF OPEN mpv (not signed off): 26
+passed; open: ir, goals`. Setup is met by +20.9 ps at SS and hold by +5.0
+ps at FF, and every own check of that commit passes. Main's flow is that of
+b382d81; the later commits add the own check spacing and documents. Against
+release 1.3 (run S14.1, commit 68d1839), every M6 strap keeps the kit's
+spacing to the via pads of its own net (review row R45). Open: the static
+IR drop, 6.35% on VDD and 6.17% on VSS against 3%; the own goals, 108.07 mW
+of workload power against 95 mW and 60,184 placed cells against 55,200;
+and M1 to M3 spacing at short edges, which the deck of sign-off's DRC never
+reports, so sign-off's DRC passes it: a 'tool:' row in signoff/pending
+stands for it, and the own check spacing, which stands in, finds 25,010
+gaps on S16.1's GDS (run S16.2, review row R46). Each stands in signoff/pending with its figure and
+cause. The layout is a whole run of the flow, with no ECO patch or hand
+edit. The release record, doc/release.rst, holds the releases up to 1.3;
 the integration notes for the chip team are doc/integration.rst.
 
 **RTL.** The RTL is that frozen at commit 1bbacb2, with SRAM clock gates on each
@@ -47,34 +47,36 @@ core 282.96 x 139.32 um, 46.18% starting utilization.
 ## Targets
 
 Each figure names the run that made it; the runs are listed in
-[runs/runs.rst](runs/runs.rst). S14.1 is `make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record` at commit 68d1839, release 1.3 (section Status
-above); S14.2 is the same command from a clean checkout.
+[runs/runs.rst](runs/runs.rst). S16.1 is `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit b382d81 (section
+Status above); S16.2 runs the own check spacing on its GDS, and S16.3 is
+sign-off's DRC alone on it with seed 4.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +10.6 ps (clk_core, ingress depth to fail status) | S14.1, 68d1839 | met |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | +1.1 ps at FF (skid buffer into the sibling FIFO's write data), +12.7 ps at TT, +25.3 ps at SS | S14.1 | met |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps clk_core, 41.7 ps clk_noc) | 37.4 ps clk_core, 20.6 ps clk_noc at SS in func; 0 of 584 and 0 of 576 over | S14.1 | met |
-| Clock slew at the register clock pins, TT | 60 ps | 21.9 ps over 9,417 pins | S14.1 | met |
-| Slew, capacitance, fanout at every corner | no miss | no miss; worst slew 311.3 ps at SS against 320 ps | S14.1 | met |
-| Global-route overflow | 0 | 0 on the clocked design | S14.2, 68d1839 | met |
-| Routing | clean | no router marker (signoff's own router check) | S14.1 | met |
-| DRC | clean | the deck clean on 87 of the 435 windows (default draw) | S14.1 | met on the sampled windows |
-| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | S14.1 | met |
-| Workload power | at most 95 mW (own goal) | 108.08 mW at TT; split by cause in runs/016; 103.49 mW with the two fixes after release 1.2, on a build whose ECO rounds did not close setup (runs/017) | S14.1; S11.4 | open |
-| Static IR drop per rail | at most 3% | 6.40% VDD, 6.19% VSS at 108.08 mW; four attempts recorded (runs/011, runs/017) | S14.1; S11.7 | open |
-| Starting utilization | 46% | 46.18% at the frozen outline | S14.1 (`make own-checks`) | met |
-| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.26%, M7 23.15% | S14.1 (`make own-checks`) | met |
-| Scan shift through all 16 chains | pass | 16 chains, 9,413 flops, on the final netlist | S14.1 (`make own-checks`) | met |
-| Four-state reset, no unknown control output | pass | RTL and final netlist pass, both handshakes low from edge E | S14.1 | met |
-| Merge decision | one cycle | 1 cycle a decision | S14.1 (`make check-latency`) | met |
-| Node latency, no contention | at most 30 cycles | 28 cycles over 1,114 uncontended jobs | S14.1 | met |
-| Throughput, node interval against the plan | at most 1.05 | 1.0259 | S14.1 | met |
-| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.23% branches, 29/30 and 19/20 mutants (survivors 13 and 100; mutant 29 proven equivalent) | S14.1 | pass |
+| Setup at SS with 5% OCV, both clocks, both modes | WNS >= 0 | +20.9 ps (clk_core, ingress depth to fail status) | S16.1, b382d81 | met |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | +5.0 ps at FF (ring stage 1 into stage 2), +13.3 ps at TT, +24.5 ps at SS | S16.1 | met |
+| Port registers near the mean clock arrival | 5% of the period (46.9 ps clk_core, 41.7 ps clk_noc) | 39.5 ps clk_core, 40.1 ps clk_noc at SS in func; 0 of 584 and 0 of 576 over | S16.1 | met |
+| Clock slew at the register clock pins, TT | 60 ps | 22.0 ps over 9,417 pins | S16.1 | met |
+| Slew, capacitance, fanout at every corner | no miss | no miss; worst slew 286.9 ps at SS against 320 ps | S16.1 | met |
+| Global-route overflow | 0 | 0 on the clocked design | S16.1 | met |
+| Routing | clean | no router marker (signoff's own router check) | S16.1 | met |
+| DRC | clean | the deck clean on 87 of the 435 windows with the default draw and with seed 4, whose windows hold the M6 gap of review row R45 | S16.1; S16.3 | met on the sampled windows |
+| M1 to M3 spacing by edge length (rule manual table 3.12.1), which the deck does not report at short edges | none below the rule | 25,010 gaps over the whole die (M1.S.2 8,505, M1.S.4 6,536, M1.S.5 2,629, M3.S.2 7,340), most at router via pads on cell pins (`make own-spacing`, review row R46) | S16.2, 27c4e84 | open |
+| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | S16.1 | met |
+| Workload power | at most 95 mW (own goal) | 108.07 mW at TT; split by cause in runs/016; 103.49 mW with the two fixes after release 1.2, on a build whose ECO rounds did not close setup (runs/017) | S16.1; S11.4 | open |
+| Static IR drop per rail | at most 3% | 6.35% VDD, 6.17% VSS at 108.07 mW; four attempts recorded (runs/011, runs/017) | S16.1; S11.7 | open |
+| Starting utilization | 46% | 46.18% at the frozen outline | S16.1 (`make own-checks`) | met |
+| Power straps, share of tracks | at most 25% each of M6 and M7 | M6 7.13%, M7 23.15% | S16.1 (`make own-checks`) | met |
+| Scan shift through all 16 chains | pass | 16 chains, 9,413 flops, on the final netlist | S16.1 (`make own-checks`) | met |
+| Four-state reset, no unknown control output | pass | RTL and final netlist pass, both handshakes low from edge E | S16.1 | met |
+| Merge decision | one cycle | 1 cycle a decision | S16.1 (`make check-latency`) | met |
+| Node latency, no contention | at most 30 cycles | 28 cycles over 1,114 uncontended jobs | S16.1 | met |
+| Throughput, node interval against the plan | at most 1.05 | 1.0259 | S16.1 | met |
+| Bench, coverage, mutants | pass | 16 of 16 items, 99.80% lines, 99.23% branches, 29/30 and 19/20 mutants (survivors 13 and 108, the edits that `make check-assertions` stops as index_write and push_valid; mutant 100 set aside by sign-off's rule and redrawn) | S16.1 | pass |
 | Surviving mutants caught by a test | every survivor | 13 (ingress index_write) and 110 (merge push_valid) stop the bench on an assertion; mutant 100 (select load_right) differs only on a pair job with its sibling on the left, which no bench run takes (5,931 pair jobs checked); a property proof on smtbmc and z3 holds to depth 16 but its induction is undecided after 30 minutes | S8.3, 3f516e0 (`make check-assertions`); S9.5 (`make check-formal`) | met for 13 and 110; 100 not caught, not proven equivalent |
-| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S14.1 (`make check-views`) | met |
-| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,875 (48,352 without buffers and ties) | S14.1 | met |
+| Hand-off views agree on ports, edges and layers | pass | 941 signal ports and 2 supplies agree in LEF, both netlists, three Liberty models and the pin order | S16.1 (`make check-views`) | met |
+| Synthesized cells, planned about 48,000 | within signoff's size ratio | 49,875 (48,352 without buffers and ties) | S16.1 | met |
 
 Open items and their figures also stand in [signoff/pending](signoff/pending).
 
