@@ -590,8 +590,10 @@ A run name is a run of the testbench ``mpv_tb``.
        layout (run S16.2), most at router via pads on cell pins and on M3.
        A technology LEF with the manual's end-of-line spacing on M1 to M3
        took the flow's stock gcd from 121 gaps to 20 with a clean detailed
-       route (run S16.4); it is not yet in the flow. The item stands in the
-       pending list with a 'tool:' reason.
+       route (run S16.4). On this design (run S16.5) its detailed route left
+       4,679 gaps, with setup 235 ps worse than without it, and the first
+       ECO crashed in detailed placement, so it is not in the flow. The
+       item stands in the pending list with a 'tool:' reason.
      - scripts/gds_spacing.py in make own-checks, seen to fail on a tip
        20 nm from a side and on two 30 nm edges 25 nm apart
        (make check-own-faults).

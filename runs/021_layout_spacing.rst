@@ -97,5 +97,21 @@ S16.5 is the same command as S16.1 on a flow whose seven-layer LEF carries
 that end-of-line rule on M1 to M3. Its detailed route ended with 0 router
 violations, and the own check on a GDS streamed from that route found
 4,679 gaps (M1.S.2 4,565, M1.S.4 51, M1.S.5 63, M3.S.2 none), against
-S16.1's 25,010 after its ECO. The flow change is not in main: its build had
-not reached sign-off when this record was written.
+S16.1's 25,010 after its ECO. Of those, 2,538 lie 18 nm between an 11 nm
+jog of a VIA12 pad and the 180 nm inner edge of the same pin, and 1,395
+lie 23 nm between a 31 nm and a 114 nm edge of two abutting cells, with no
+router shape near. Its extracted timing after detailed route was worse
+than S16.1's at the same point:
+
+==================================  ===================  ===================
+After detailed route                S16.1                S16.5
+==================================  ===================  ===================
+clk_core setup, slow (WNS, ends)    -179.5 ps, 51        -414.6 ps, 181
+clk_core hold, fast (WNS, ends)     -37.1 ps, 105        -72.8 ps, 266
+clk_noc setup, slow (WNS, ends)     +94.8 ps, 0          -165.8 ps, 6
+==================================  ===================  ===================
+
+Its first ECO moved 715 cells, and the detailed placement that legalizes
+them crashed (signal 11 in the placer's padding check, with moves of up to
+1,851 sites), so the build stopped there. The rule is not in main's flow.
+

@@ -131,7 +131,7 @@ S16.1  b382d81  signoff    +20.9 (func SS)         0              +5.0    0     
 S16.2  27c4e84  spacing    n/a                     n/a            n/a     n/a       25,010  n/a        n/a         n/a     021_layout_spacing.rst
 S16.3  b382d81  drc        n/a                     n/a            n/a     n/a       0       n/a        n/a         n/a     021_layout_spacing.rst
 S16.4  n/a      gcd        n/a                     n/a            n/a     n/a       121/20  n/a        n/a         n/a     021_layout_spacing.rst
-S16.5  trial    droute     n/a                     n/a            n/a     0         4,679   n/a        n/a         49,875  021_layout_spacing.rst
+S16.5  trial    droute     -414.6 / -165.8         -18,486        -72.8   0         4,679   n/a        n/a         49,875  021_layout_spacing.rst
 =====  =======  =========  ======================  =============  ======  ========  ======  =========  ==========  ======  =========================
 
 Area is the synthesized standard-cell area from Liberty. The S1.4 overflow
@@ -319,4 +319,4 @@ S16.3 sign-off's DRC alone on S16.1 with seed 4, and S16.4 the flow's stock
 gcd design with the kit's LEF and with an end-of-line rule on M1 to M3 (own
 check gaps). S16.5 is a clean build with that rule in the seven-layer LEF,
 a flow that is not in main; its DRC column counts the own check's gaps on
-its detailed route.
+its detailed route, and its first ECO crashed in detailed placement.
